@@ -1,0 +1,282 @@
+Pileus-FRC interface
+====================
+
+The block has a core clock domain (``clk``) that carries the vector link, the
+two window streams and the output stream, and a control domain (``ctl_clk``)
+that carries the AXI4-Lite register port. The function is defined in the
+specification (Pileus-FRC specification). Every stream follows the AXI4-Stream
+valid/ready rule: a beat moves on a rising edge where both valid and ready are
+high, and a source never lowers valid or changes data before the beat moves.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 75 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ctl_clk``
+     - in
+     - 1
+     -
+     - control clock, 37.5 MHz, lags ``clk`` by 0 to 0.6 ns
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - async
+     - control reset, active low
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - ``ctl_clk``
+     - write address (byte address, bits 1:0 ignored)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - ``ctl_clk``
+     - write address handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``ctl_clk``
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``ctl_clk``
+     - ignored, every write is a full word
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - ``ctl_clk``
+     - write data handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``ctl_clk``
+     - always OKAY (0)
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - ``ctl_clk``
+     - write response handshake
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``ctl_clk``
+     - read address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - ``ctl_clk``
+     - read address handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``ctl_clk``
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``ctl_clk``
+     - always OKAY (0)
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - ``ctl_clk``
+     - read data handshake
+   * - ``mv_valid``, ``mv_ready``
+     - in, out
+     - 1
+     - ``clk``
+     - vector link handshake
+   * - ``mv_data``
+     - in
+     - 32
+     - ``clk``
+     - header or vector word
+   * - ``mv_header``
+     - in
+     - 1
+     - ``clk``
+     - the beat is a header
+   * - ``s_cur_tdata``
+     - in
+     - 64
+     - ``clk``
+     - current-field window beat
+   * - ``s_cur_tvalid``, ``s_cur_tready``
+     - in, out
+     - 1
+     - ``clk``
+     - handshake
+   * - ``s_cur_tlast``, ``s_cur_tuser``
+     - in
+     - 1
+     - ``clk``
+     - end of window line, first beat of field
+   * - ``s_prv_*``
+     -
+     -
+     - ``clk``
+     - previous-field window stream, as ``s_cur_*``
+   * - ``m_out_tdata``
+     - out
+     - 32
+     - ``clk``
+     - output pixel
+   * - ``m_out_tvalid``, ``m_out_tready``
+     - out, in
+     - 1
+     - ``clk``
+     - handshake
+   * - ``m_out_tlast``, ``m_out_tuser``
+     - out
+     - 1
+     - ``clk``
+     - last pixel of a stripe line, first pixel of the field
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - scan chains (``scan_out`` is low until the chains are inserted)
+
+Registers
+---------
+
+Registers are 32 bits wide at 12-bit byte addresses. Reads of unmapped
+addresses return 0, writes to them and to read-only registers are ignored, and
+every response is OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x46524301
+     - block identifier and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - ``[0]`` TABLE_LOAD
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - ``[0]`` TABLE_WRITABLE, ``[1]`` FIELD_ACTIVE, ``[2]`` CORE_IN_RESET, ``[31:16]`` FIELD_COUNT
+   * - 0x00C
+     - FIELD_SIZE
+     - RW
+     - 0x021C0780
+     - ``[11:0]`` width ``W``, ``[25:16]`` height ``H``
+   * - 0x010
+     - STRIPE_BLOCKS
+     - RW
+     - 12
+     - ``[3:0]`` stripe size ``n`` in blocks
+   * - 0x400 + 4e
+     - COEF0[e]
+     - RW
+     -
+     - bits 31:0 of coefficient entry ``e`` (0 to 255)
+   * - 0x800 + 4e
+     - COEF1[e]
+     - RW
+     -
+     - bits 63:32 of entry ``e``
+   * - 0xC00 + 4e
+     - COEF2[e]
+     - RW
+     -
+     - bits 95:64 of entry ``e``
+
+Unused register bits read as 0. TABLE_WRITABLE is 1 while TABLE_LOAD is set,
+no field is active and the core is out of reset. FIELD_ACTIVE is 1 from the
+start of a field to its end. CORE_IN_RESET is the core's reset state as seen in
+the control domain. FIELD_COUNT counts fields completed since the last core
+reset, modulo 65,536. Values outside the legal geometry (specification, field
+geometry) give an undefined output but never stop the block from accepting a
+core reset.
+
+Coefficient words have no reset value. An access to a coefficient word waits
+until no field is active, so its response can take as long as the rest of the
+field in progress.
+
+Timing of transfers
+-------------------
+
+* A write completes when both the address and the data have been accepted; the
+  block accepts them together. The response follows one cycle later for a
+  register and after the core's acknowledgement for a coefficient word.
+* A read returns data one cycle after the address for a register, and after the
+  core's acknowledgement for a coefficient word.
+* One write and one read can be in progress at the same time.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a read and a write of one register in the same cycle
+     - the read returns the value before the write
+   * - a coefficient read and write both pending
+     - the write is performed first, so a read of the same word returns the new value
+   * - a coefficient access or TABLE_LOAD set while a field is active
+     - the field finishes with the old table, the access follows, and no new field starts until the access is done and TABLE_LOAD is clear
+   * - a header while a field is active
+     - held in the next-field register and used by the next field
+   * - a second header while one is held
+     - ``mv_ready`` stays low until the first is taken at a field start
+   * - vector beats of the next field while a field is active
+     - ``mv_ready`` stays low until that field starts
+   * - window beats of the next field while a field is active
+     - ``s_cur_tready`` and ``s_prv_tready`` stay low until that field starts
+   * - vector RAM writes against blend reads
+     - the vector intake writes row ``r`` only when the blend has finished with row ``r - 4``, and a stripe only when the blend has finished the stripe before it, so no vector is overwritten before its last use and no vector is read before it is written
+   * - saved-column banks
+     - stripe ``s`` reads bank ``s mod 2`` while stripe ``s + 1`` writes bank ``(s + 1) mod 2``
+   * - queue writes against reads of the same slot
+     - a slot is written only after it is freed, and a line is read only after all its beats are written, so they never meet; the order of a write and a read on different slots of one macro is free
+   * - current-field port A
+     - a read needed at once takes precedence over a pending write, which then waits
+   * - transfers while a domain is in reset
+     - every ready and valid of that domain is low and no transfer is accepted
+   * - the first cycle after a reset ends
+     - the block may accept a transfer from the first cycle after its synchronized release, which is two cycles after the reset input is released; an earlier offer waits
+   * - a core reset during a coefficient access
+     - the access is held and completes after the core leaves reset
+   * - a control reset during a coefficient access
+     - the access is dropped without a response; if the core has already written the word, the word holds the new value
+   * - beats after a core reset
+     - vector beats are discarded until a header, and window beats until the first beat with ``tuser`` of the next field
+   * - ``m_out_tready`` low
+     - the pipeline fills the 16-entry output FIFO and the front end stops issuing; no pixel is lost

@@ -1,0 +1,474 @@
+Pileus-FRC specification
+========================
+
+Pileus-FRC turns each pair of interlaced input fields into one output field at a
+new temporal phase and parity. For every output pixel it blends the four nearest
+8x8 block motion vectors into a per-pixel vector, scales that vector by the
+field's temporal phase, picks a vertical filter phase from it, and filters four
+lines of the current field with four motion-compensated lines of the previous
+field. The previous-field lines are first interpolated horizontally to a quarter
+pixel. One 10-bit 4:2:2 pixel (a luma and a chroma sample) leaves per core clock.
+
+The block runs at 75 MHz on sky130hd (level ``frc``). The same RTL is synthesized
+for IHP SG13G2 as the reference (``frc_ihp``). Only the memory, clock-gate and
+reset-synchronizer wrappers differ between the kits. Ports and registers are
+listed in the interface description (Pileus-FRC interface), and the review of
+this plan is kept in the design review (Pileus-FRC design review).
+
+Field geometry
+--------------
+
+A field is ``W`` columns by ``H`` lines, with ``W`` and ``H`` from the
+FIELD_SIZE register and the stripe size ``n`` (in blocks) from STRIPE_BLOCKS.
+Legal values are ``W`` even with ``8n + 4 <= W <= 2046``, ``16 <= H <= 544`` and
+``2 <= n <= 12``. The default is a 1080i field, 1920 x 540 at ``n = 12``.
+
+The vector grid has ``C = ceil(W/8)`` block columns and ``R = ceil(H/8)`` block
+rows. Block ``(c, r)`` covers columns ``8c`` to ``8c+7`` and lines ``8r`` to
+``8r+7``, and its vector applies at its centre ``(8c+4, 8r+4)``.
+
+The field is processed in vertical stripes, left to right, and in raster order
+inside each stripe. Inner stripe edges sit on block centres, so a stripe needs
+its own ``n`` block columns and the last block column of the stripe to its left.
+
+* Stripe 0 starts at column 0 and is ``8n - 4`` columns wide.
+* Each following stripe is ``8n`` wide while more than ``8n + 4`` columns remain.
+* The last stripe takes the rest, at most ``8n + 4`` columns.
+
+Stripe ``s`` starts at ``xs(s) = 8sn - 4`` (``xs(0) = 0``) and owns the block
+columns ``sn`` to ``min(sn + n, C) - 1``. For 1920 columns at ``n = 12`` this
+gives 20 stripes (92, 18 x 96 and 100 columns) and 68 block rows, the last one
+half used. The testbench workload field of 192 columns gives a 92-column and a
+100-column stripe. A width of 200 gives three stripes (92, 96 and 12).
+
+Output order is stripe by stripe, line by line inside the stripe (``y = 0`` to
+``H - 1``), and pixel by pixel inside the stripe line.
+
+Vectors and header
+------------------
+
+The motion estimator sends one header beat and then ``C x R`` vector beats per
+field, in stripe order: stripe by stripe, block row by block row (``r = 0`` to
+``R - 1``), and left to right over the stripe's own block columns.
+
+.. list-table:: Vector link words
+   :header-rows: 1
+
+   * - beat
+     - ``mv_header``
+     - bits
+     - meaning
+   * - header
+     - 1
+     - ``[7:0]``
+     - temporal phase ``s`` in 1/256 of the field interval (0 to 255)
+   * - header
+     - 1
+     - ``[8]``
+     - output parity ``p`` (0 or 1); other bits are ignored
+   * - vector
+     - 0
+     - ``[15:0]``
+     - horizontal component ``vx``, signed, quarter pixels
+   * - vector
+     - 0
+     - ``[31:16]``
+     - vertical component ``vy``, signed, quarter field lines
+
+Blend
+~~~~~
+
+The per-pixel vector at ``(x, y)`` is the bilinear blend of the four nearest
+block vectors. With ``gx = x - 4`` and ``gy = y - 4`` (floor division and
+modulo on negative values):
+
+* ``c0 = floor(gx / 8)``, ``wx = gx mod 8``, and likewise ``r0``, ``wy`` from ``gy``
+* ``ca = clamp(c0, 0, C-1)``, ``cb = clamp(c0 + 1, 0, C-1)``, ``ra = clamp(r0, 0, R-1)``, ``rb = clamp(r0 + 1, 0, R-1)``
+* ``v = ((8-wx)(8-wy) V(ca,ra) + wx(8-wy) V(cb,ra) + (8-wx)wy V(ca,rb) + wx wy V(cb,rb) + 32) >>> 6``
+
+Each component is blended on its own, and ``>>>`` is an arithmetic shift
+(floor). Past the picture edge the clamp uses the edge block.
+
+Temporal scaling
+~~~~~~~~~~~~~~~~
+
+The blended vector is scaled by the phase, in 1/1024 pixel and 1/1024 line:
+
+* ``dx = clamp(vx * s, -32768, 32768)`` (at most 32 pixels)
+* ``dy = clamp(vy * s, -6144, 6144)`` (at most 6 field lines)
+
+Vertical phase
+~~~~~~~~~~~~~~
+
+The output line ``y`` of parity ``p`` lies at ``P = 1024y + 512p - 512 + dy``
+in 1/1024 lines of the previous field. Its whole line is ``b = P >>> 10`` and
+its phase is the 7-bit fraction ``P[9:3]``. The coefficient address is
+``a = {p, P[9:3]}`` (8 bits).
+
+Lines and columns
+~~~~~~~~~~~~~~~~~
+
+With ``T = TAPS_PER_FIELD`` (4, or 3 in the smaller build) and ``i = 0`` to
+``T - 1``:
+
+* current-field line ``i`` is ``clamp(y - 1 + i, 0, H-1)``
+* previous-field line ``i`` is ``clamp(b - 1 + i, 0, H-1)``
+
+The horizontal displacement in quarter pixels is ``q = (dx + 128) >>> 8``,
+from -128 to 128. The previous-field samples of line ``i`` are:
+
+* luma ``A = Y(xl)`` and ``B = Y(xl + 1)``, with ``xl = x + (q >>> 2)`` and ``fl = q & 3``; ``B = A`` when ``fl = 0``
+* chroma ``A = C(xc)`` and ``D = C(xc + 2)``, with ``xc = x + 2 (q >>> 3)`` and ``fc = q & 7``; ``D = A`` when ``fc = 0``
+
+Chroma neighbours are two columns apart, so the interpolation stays on one
+colour-difference component of the 4:2:2 pair. The column positions come from
+the previous-field window, which extends 34 columns past the stripe on each
+side. The sample positions stay within ``x - 32`` and ``x + 33``.
+
+Horizontal interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* luma ``Yp = ((4 - fl) A + fl B + 2) >> 2``
+* chroma ``Cp = ((8 - fc) A + fc D + 4) >> 3``
+
+Both results are 10-bit and unsigned.
+
+Filter
+~~~~~~
+
+The coefficient entry at address ``a`` holds eight signed 12-bit taps
+``t0`` to ``t7``, with unity at 1024. Taps ``t0`` to ``t3`` weight the current
+lines and ``t4`` to ``t7`` the previous lines. At ``T = 3`` the taps ``t3``
+and ``t7`` are ignored. For each lane (luma and chroma):
+
+``out = clamp((sum over i < T of t_i Xc_i + t_(4+i) Xp_i + 512) >>> 10, 0, 1023)``
+
+where ``Xc_i`` are the current-field samples at column ``x`` and ``Xp_i`` the
+interpolated previous-field samples. Both lanes share one coefficient read.
+
+Window streams
+--------------
+
+Each frame-store stream carries the windows of one field, stripe by stripe and
+line by line (``0`` to ``H - 1``). A window line is sent as ``ceil(w / 3)``
+beats of three pixels, where ``w`` is the window width.
+
+.. list-table:: Window beat
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[20k+9 : 20k]``
+     - luma of pixel ``k`` (``k`` = 0, 1, 2)
+   * - ``[20k+19 : 20k+10]``
+     - chroma of pixel ``k``
+   * - ``[63:60]``
+     - ignored
+
+Pixel ``k`` of beat ``j`` is window column ``3j + k``. Columns past the end of
+the window line in its last beat are ignored. ``tlast`` is set on the last beat
+of each window line and ``tuser`` on the first beat of the field.
+
+The current-field window of stripe ``s`` is the stripe's own columns. The
+previous-field window adds 34 columns on each side, from ``xs(s) - 34`` to
+``xe(s) + 33``. Columns outside the picture are supplied by the frame store
+(it repeats the edge pixel) and the block uses them as given. The widest
+windows at ``n = 12`` are 100 columns (34 beats) and 168 columns (56 beats).
+
+The block counts beats from the geometry and does not check ``tlast``. At the
+start of each field it discards beats until one with ``tuser`` set, and it
+ignores ``tuser`` inside a field.
+
+Output stream
+-------------
+
+One beat per pixel, in output order, with luma in ``[9:0]``, chroma in
+``[19:10]`` and zeros above. ``tlast`` marks the last pixel of each stripe
+line and ``tuser`` the first pixel of the field.
+
+Field sequence
+--------------
+
+A field starts when the sequencer is idle, a header waits in the next-field
+register, the control domain is out of reset, the table-load bit is clear and
+no coefficient access is pending. At the start the sequencer copies the
+header's phase and parity and the geometry registers, and the block then uses
+only these copies for the field. A header that arrives during a field waits in
+the next-field register, so it never changes the field in progress. A second
+header waits on the link (``mv_ready`` low) until the first is taken.
+
+Vectors and window beats of a field are taken only after the field has
+started. The field ends when its last pixel has entered the output FIFO, and
+the next one can then start.
+
+Pipeline
+--------
+
+The front end may stall. Its last register, P0, holds the per-pixel vector, the
+pixel's position and its read plan. From P0 on the pipeline never stalls and has
+a fixed latency of nine cycles to the output register.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - F1, F2
+     - pixel counters, vector fetch, blend
+   * - F3
+     - temporal scaling and clamps
+   * - F4
+     - lines, columns, beat numbers and coefficient address (the read plan)
+   * - P0
+     - issue: line residency, queue read schedule, output credit
+   * - P1
+     - coefficient and queue addresses registered at the macros
+   * - P2
+     - macros latch the addresses, data arrives after the falling edge
+   * - P3
+     - tap word and queue words registered at the macro pins, pixel select
+   * - P4
+     - selected samples registered, horizontal interpolation, tap word copy
+   * - P5
+     - interpolated samples and second tap-word copy registered
+   * - P6, P7
+     - multiplication in two register stages
+   * - P8
+     - adder trees
+   * - P9
+     - rounding, clipping, output register
+
+A pixel is issued from P0 only when all of the following hold:
+
+* at the first pixel of a stripe line, every window line that the line can use
+  is resident (current lines up to ``y + 2``, previous lines up to ``y + 8``,
+  both clamped to ``H - 1``)
+* every queue beat that the pixel needs is in its line cache or is read in the
+  same cycle on a free port
+* the output FIFO has room for this pixel and every pixel in flight
+
+Coefficient path
+~~~~~~~~~~~~~~~~
+
+The sky130 coefficient macros return data after the falling edge and may drive
+only a small load, so the tap word is registered at their pins (P3). It then
+takes two more register stages on its way to the 2 x 2T multipliers.
+
+Memories
+--------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - use
+     - size
+     - sky130
+     - IHP reference
+   * - coefficient table
+     - 256 x 96
+     - 3 x ``sky130_sram_1kbyte_1rw1r_32x256_8`` (port 0)
+     - 2 x ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   * - vector RAM
+     - 512 x 32
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (port 0)
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   * - current-field queue
+     - 2 x 512 x 32
+     - 2 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 2 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - previous-field queue
+     - 4 x 512 x 32
+     - 4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+
+Coefficient table
+~~~~~~~~~~~~~~~~~
+
+Entry ``a`` is a 96-bit word with tap ``t_i`` in bits ``[12i+11 : 12i]``. Word
+``w`` (bits ``[32w+31 : 32w]``) sits in macro ``w`` on sky130. The table is
+read once per pixel and is written only between fields.
+
+Vector RAM
+~~~~~~~~~~
+
+.. list-table:: Vector RAM map
+   :header-rows: 1
+
+   * - addresses
+     - content
+   * - ``16 (r mod 4) + (c - sn)``
+     - block row ``r`` of the current stripe ``s``, own columns
+   * - ``256 + 128 b + r``
+     - saved-column bank ``b``, block row ``r``
+
+Four block-row slots let the vector intake run up to two rows ahead of the
+blend. When the intake writes a vector of the last own column of stripe ``s``
+(``c = sn + n - 1``, not in the last stripe), it also writes it to saved bank
+``(s + 1) mod 2``, and the blend of stripe ``s + 1`` reads its left column from
+that bank. Two banks are used in turn because the blend of stripe ``s`` still
+reads bank ``s mod 2`` while stripe ``s + 1`` arrives. The intake of stripe
+``s + 1`` starts only when the blend has finished stripe ``s``, and it writes
+row ``r`` only when the blend no longer needs row ``r - 4``.
+
+Window queues
+~~~~~~~~~~~~~
+
+A queue word holds three 10-bit samples of one component (sample ``k`` in
+bits ``[10k+9 : 10k]``), with luma and chroma in separate macros at the same
+address. Window lines are written in arrival order into a ring of line slots
+that continues across stripes and fields. The slot counters are cleared only by
+a core reset.
+
+.. list-table:: Queue maps
+   :header-rows: 1
+
+   * - queue
+     - slots
+     - beat ``j`` of window line ``L`` in slot ``k``
+   * - current field
+     - 15 of 34 beats
+     - address ``34k + j``
+   * - previous field
+     - 18 of 56 beats
+     - pair ``(j + L) mod 2``, address ``28k + (j >> 1)``
+
+The pair rule puts neighbouring beats of a line in different pairs, and
+neighbouring lines start in different pairs, so the four previous lines of a
+pixel, which cross a beat boundary on the same pixel, split two to each pair.
+Queue writes use port A. Current-field reads use port B, and port A when a
+read is needed at once and no write is pending. Previous-field reads use port
+B only.
+
+A slot is freed when no later pixel can use its line. At output line ``y`` the
+current lines below ``y - 1`` and the previous lines below ``y - 8`` are freed,
+and at the end of a stripe all its lines are freed. A stripe needs at most 17
+previous lines at once (``y - 8`` to ``y + 8``), which leaves one slot for the
+intake to run ahead.
+
+Line caches
+~~~~~~~~~~~
+
+Each of the eight lines of a pixel has a three-beat cache, chosen by line
+number modulo four, with beat ``j`` in entry ``j mod 3``. A previous line
+needs beats ``j`` and ``j + 1`` at a beat boundary and prefetches ``j + 2``. A
+current line needs beat ``j`` and prefetches ``j + 1`` and ``j + 2``. Needed
+reads have priority over prefetches, and a prefetch never delays a queue
+write. The caches are cleared at the start of each stripe.
+
+Throughput
+~~~~~~~~~~
+
+One pixel per cycle holds while each line needs at most one new beat in any
+three pixels. This is the case when the horizontal displacement changes by less
+than four quarter pixels from one pixel to the next and the previous-field lines
+stay the same over three pixels, which a smooth vector field gives. Where
+neighbouring block vectors differ more, the front end stalls for each read that
+does not fit. Each stripe also needs a prefill of about ten previous-field
+lines (about 550 cycles at ``n = 12``) before its first pixel.
+
+Coefficient access
+------------------
+
+The coefficient table is loaded over AXI4-Lite. Software sets the table-load
+bit, the sequencer finishes the field in progress and starts no new one, and
+the STATUS register then shows the table as writable. The writes run until
+software clears the bit. A coefficient access without the bit waits in the
+same way, for the end of the field in progress, and the next field starts after
+it.
+
+The control domain holds the access in address and data registers without
+reset and raises a request. The core domain performs the access when the table
+is free and the control domain is out of reset, generating the write strobe
+itself, and raises an acknowledgement. The control domain then completes the
+AXI4-Lite transfer and lowers the request, and the core lowers the
+acknowledgement (a four-phase handshake). A reset of either domain in the middle
+of the handshake therefore never writes a wrong row.
+
+Clocks
+------
+
+``clk`` is the 75 MHz core clock. ``ctl_clk`` is divided outside the block from
+the source of ``clk`` and runs at 37.5 MHz. Its rising edges follow every other
+rising edge of ``clk``, and at the block's pins ``ctl_clk`` lags ``clk`` by 0 to
+0.6 ns. Paths between the domains are timed as synchronous paths with that
+window as source latency, and hold is repaired against it. The ``ctl_clk`` tree
+is built toward the insertion delay of the ``clk`` tree.
+
+Resets
+------
+
+Each domain has its own asynchronous reset (``rst_n`` for ``clk``,
+``ctl_rst_n`` for ``ctl_clk``) with a synchronized release. No port accepts a
+transfer while the logic behind it is in reset.
+
+A core reset alone drops the field in progress, the next-field header, the
+queues' contents, the output FIFO and any vectors held. It keeps the registers
+and the coefficient table. After it, the vector intake discards beats until a
+header, and the window intakes discard beats until ``tuser``.
+
+A control reset alone returns the registers to their defaults and drops a
+pending AXI4-Lite transfer. The core finishes its field with the configuration
+latched at the field start, and starts no new field until the control domain is
+out of reset.
+
+Each domain's reset state reaches the other through a two-flop synchronizer,
+and a domain takes requests or configuration from the other only while that
+flag says the other side is out of reset.
+
+Idle and clock gating
+---------------------
+
+The block idles through a dropped field and through vertical blanking. Four
+root clock gates sit next to the core clock's entry, one for each unit group:
+intake (vector and window intakes), front end (blend and addressing), back end
+(queue reads, interpolation, coefficients, filter) and output. The sequencer
+closes a group's gate when the group has no work, a few cycles after its last
+activity. The sequencer, the gate enables and each port's ready and capture
+registers stay on the ungated clock. A ready is low while its group is gated,
+and a valid on any input or a pending coefficient access opens the gates.
+Synthesis adds enable gates below the root gates. The control domain has its
+own gate, opened by AXI4-Lite activity.
+
+Scan
+----
+
+Scan uses mux-D flops in eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
+chain 0 in the ``ctl_clk`` domain and chains 1 to 7 in the ``clk`` domain, each
+inside one clock domain, stitched by placement and at most about 1,000 flops
+long. In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and
+``test_mode`` are 1, the clock gates pass through their test enable and the
+reset synchronizers are bypassed. No chain ends on a synchronizer's first
+stage. The RTL declares the scan ports and ties ``scan_out`` low, and the flow
+inserts the chains.
+
+Floorplan
+---------
+
+The outline and channel widths are derived in the floorplan section of the
+flow notes from the first synthesis. The macros stand in three tiers,
+unrotated, with each tier's orientation turning the data pins that it uses
+toward the logic channels.
+
+.. list-table:: Macro tiers
+   :header-rows: 1
+
+   * - tier
+     - macros
+     - orientation
+     - faces
+   * - north
+     - vector RAM (west), three coefficient RAMs (east)
+     - N
+     - port 0 down into channel 1
+   * - middle
+     - current-field pair, one previous-field macro
+     - FS
+     - port A up into channel 1, port B down into channel 2
+   * - south
+     - three previous-field macros
+     - N
+     - port B up into channel 2, port A down into the south strip
+
+Frame-store and vector inputs are on the west edge, the output stream on the
+east edge, and AXI4-Lite, clocks and resets on the north edge. Scan ports are
+on the south edge. Signals use met1 to met4, and the power grid met4 and met5.
