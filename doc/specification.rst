@@ -102,7 +102,8 @@ Vertical phase
 
 The output line ``y`` of parity ``p`` lies at ``P = 1024y + 512p - 512 + dy``
 in 1/1024 lines of the previous field. Its whole line is ``b = P >>> 10`` and
-its phase is the 7-bit fraction ``P[9:3]``. The coefficient address is
+its phase is the 7-bit fraction ``P[9:3]``, taken from the two's-complement
+value (``P = -612`` gives ``b = -1`` and phase 51). The coefficient address is
 ``a = {p, P[9:3]}`` (8 bits).
 
 Lines and columns
@@ -115,15 +116,16 @@ With ``T = TAPS_PER_FIELD`` (4, or 3 in the smaller build) and ``i = 0`` to
 * previous-field line ``i`` is ``clamp(b - 1 + i, 0, H-1)``
 
 The horizontal displacement in quarter pixels is ``q = (dx + 128) >>> 8``,
-from -128 to 128. The previous-field samples of line ``i`` are:
+from -128 to 128. The previous-field samples of line ``i`` are taken from its luma samples
+``L(x)`` and chroma samples ``K(x)``:
 
-* luma ``A = Y(xl)`` and ``B = Y(xl + 1)``, with ``xl = x + (q >>> 2)`` and ``fl = q & 3``; ``B = A`` when ``fl = 0``
-* chroma ``A = C(xc)`` and ``D = C(xc + 2)``, with ``xc = x + 2 (q >>> 3)`` and ``fc = q & 7``; ``D = A`` when ``fc = 0``
+* luma ``A = L(xl)`` and ``B = L(xl + 1)``, with ``xl = x + (q >>> 2)`` and ``fl = q & 3``; ``B = A`` when ``fl = 0``
+* chroma ``A = K(xc)`` and ``D = K(xc + 2)``, with ``xc = x + 2 (q >>> 3)`` and ``fc = q & 7``; ``D = A`` when ``fc = 0``
 
 Chroma neighbours are two columns apart, so the interpolation stays on one
 colour-difference component of the 4:2:2 pair. The column positions come from
 the previous-field window, which extends 34 columns past the stripe on each
-side. The sample positions stay within ``x - 32`` and ``x + 33``.
+side. The sample positions stay within ``x - 32`` and ``x + 32``.
 
 Horizontal interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,7 +141,8 @@ Filter
 The coefficient entry at address ``a`` holds eight signed 12-bit taps
 ``t0`` to ``t7``, with unity at 1024. Taps ``t0`` to ``t3`` weight the current
 lines and ``t4`` to ``t7`` the previous lines. At ``T = 3`` the taps ``t3``
-and ``t7`` are ignored. For each lane (luma and chroma):
+and ``t7`` are ignored, and the table is expected to be loaded with
+three-tap phases. For each lane (luma and chroma):
 
 ``out = clamp((sum over i < T of t_i Xc_i + t_(4+i) Xp_i + 512) >>> 10, 0, 1023)``
 
@@ -171,8 +174,9 @@ of each window line and ``tuser`` on the first beat of the field.
 
 The current-field window of stripe ``s`` is the stripe's own columns. The
 previous-field window adds 34 columns on each side, from ``xs(s) - 34`` to
-``xe(s) + 33``. Columns outside the picture are supplied by the frame store
-(it repeats the edge pixel) and the block uses them as given. The widest
+``xe(s) + 34``, where ``xe(s)`` is the stripe's last column, so it is 68
+columns wider than the stripe. Columns outside the picture are supplied by the frame store
+(it repeats the luma and chroma of the edge column) and the block uses them as given. The widest
 windows at ``n = 12`` are 100 columns (34 beats) and 168 columns (56 beats).
 
 The block counts beats from the geometry and does not check ``tlast``. At the

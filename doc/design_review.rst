@@ -1,0 +1,124 @@
+Pileus-FRC design review
+========================
+
+The plan for the sky130 block was reviewed before design work by working
+concrete cases through it: ordinary operation, limits with errors and mode
+changes, and the area and timing budgets. The table keeps each finding with the
+case that broke the plan, its severity, the fix now in the specification, and
+the test or run that covers it. Bench runs are those of the top-level
+testbench. The status of each covering test is given in the README's results
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With previous-field pairs chosen by beat index alone, the four lines of a
+       pixel cross a beat boundary on the same pixel and put four reads on one
+       macro's port B within three cycles. That is one stall every three pixels,
+       about 750 pixels per kcycle and 1.39 million cycles for a 1080i field.
+     - high
+     - Pair chosen by beat index plus line, and a three-beat cache per line, so
+       each macro serves two reads per boundary in three cycles.
+     - Bench run ``workload`` (smooth fractional vectors) with its
+       ``pixels_per_kcycle`` figure against the goal of 830.
+   * - R2
+     - Stripes with both edges on block centres cover columns -4 to 1915 of a
+       1920-column field, and column-aligned stripes deadlock on the vectors
+       of block 12. The number of block rows for 540 lines was not stated.
+     - high
+     - First stripe 8n - 4, inner stripes 8n, the last the rest. Edge blocks
+       are used past the picture. 68 block rows. n at most 12.
+     - Bench runs ``workload`` (92 and 100 columns) and ``odd_width``
+       (202 columns: 92, 96 and 14).
+   * - R3
+     - The macros' clock, select and most address pins are met3 pins on the side
+       edges, which abutted macros make unreachable. Side channels cut the
+       planned east region from about 350 um to 170 to 230 um.
+     - high
+     - A vertical channel with rows on every used side, neighbours mirrored to
+       share channels, and the outline and east region derived from the LEF.
+     - The floorplan check in CI (orientation, keep-outs, pin sides), and a run
+       through global route with no overflow (first full pass).
+   * - R4
+     - The sequencer that closes the root clock gates sat behind one of them.
+       After the first field every gate stays closed, a header taken by a frozen
+       ready is lost, and held coefficient writes never complete.
+     - high
+     - Sequencer, gate enables and port ready and capture registers on the
+       ungated clock. Ready is low while its group is gated, and any input valid
+       or pending coefficient access opens the gates.
+     - Bench run ``early_header_idle`` (idle gaps, a header in the first cycle
+       after idle, a coefficient read while idle) and the idle window of
+       ``workload``.
+   * - R5
+     - 768 register writes take at least 1,536 core cycles against a gap of
+       about 500 between fields, so a field runs with a mix of old and new
+       taps.
+     - medium
+     - The table-load bit holds off the next field until software clears it,
+       and STATUS shows when the table is writable.
+     - Bench run ``table_reload``, which checks every field against exactly
+       one table.
+   * - R6
+     - A control reset asserting just before a core edge clears the request
+       flops driving the coefficient macro inside its setup window, so an
+       arbitrary row can be written.
+     - medium
+     - Reset states cross through two-flop synchronizers, requests are taken
+       only while the other side is out of reset, the write strobe is made in
+       the core domain, the address and data registers have no reset, and the
+       response follows the core's acknowledgement.
+     - Bench runs ``ctl_reset`` (control reset in a table write, then a
+       read-back of the whole table) and ``core_reset``. Crossings listed in
+       the sign-off configuration.
+   * - R7
+     - The vector intake runs ahead of the blend, so the next field's header
+       can arrive while the field in progress is still blended and would change
+       its phase and parity.
+     - medium
+     - The header waits in a next-field register that the sequencer copies at
+       the start of that field.
+     - Bench run ``early_header_idle`` (headers as early as the link allows).
+   * - R8
+     - A single saved column is overwritten by the next stripe's vectors while
+       the first columns of the stripe still need it, so 82,080 pixels of a
+       1080i field blend a wrong left vector.
+     - medium
+     - Two saved-column banks used in turn.
+     - Bench run ``stripe_edges`` (strongly different vectors on the two sides
+       of every stripe edge, n = 2).
+   * - R9
+     - At 540 lines a 40,000-cycle workload never leaves stripe 0, so the
+       handover, the saved column, the picture edges and the field end go
+       unexercised.
+     - medium
+     - Workload field of 192 columns and 176 lines at n = 12, and a separate
+       run of a whole 1080i field in RTL.
+     - Bench run ``workload``; the netlist stream comparison and the 1080i
+       cycle count belong to the first full pass.
+   * - R10
+     - With both clocks ideal at their ports, hold on paths from ``clk`` to
+       ``ctl_clk`` is closed against 50 ps and misses by up to 0.17 ns at the
+       fast corner, because an outside divider delays ``ctl_clk``.
+     - medium
+     - The window (``ctl_clk`` lags ``clk`` by 0 to 0.6 ns) is stated in the
+       specification and modelled as source latency in the constraints, hold
+       is repaired against it, and the ``ctl_clk`` tree is built toward the
+       ``clk`` tree's insertion delay.
+     - Placed timing in ``func`` with the window (trial netlist run record);
+       sign-off timing at ss and ff after clock-tree synthesis (first full
+       pass).
+
+Two smaller corrections were made without a number. The outline at 46% is
+3.54 mm² (2.38 x 1.49 mm), and the tap word runs along channel 1 rather than
+straight down into the east region. The claim that the SRAM address pins need
+drivers with 40 ps transitions at ss was not taken as a finding, because
+sign-off holds pins with a slew limit that no cell meets to the limit in the
+constraints when they are listed as macro pins.
