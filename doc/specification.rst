@@ -339,9 +339,9 @@ a core reset.
 The pair rule puts neighbouring beats of a line in different pairs, and
 neighbouring lines start in different pairs, so the four previous lines of a
 pixel, which cross a beat boundary on the same pixel, split two to each pair.
-Queue writes use port A. Current-field reads use port B, and port A when a
-read is needed at once and no write is pending. Previous-field reads use port
-B only.
+Queue writes use port A. Current-field reads use port B, and port A for a read that is needed at once,
+which then takes precedence over a pending write. Previous-field reads use
+port B only.
 
 A slot is freed when no later pixel can use its line. At output line ``y`` the
 current lines below ``y - 1`` and the previous lines below ``y - 8`` are freed,
@@ -357,7 +357,7 @@ number modulo four, with beat ``j`` in entry ``j mod 3``. A previous line
 needs beats ``j`` and ``j + 1`` at a beat boundary and prefetches ``j + 2``. A
 current line needs beat ``j`` and prefetches ``j + 1`` and ``j + 2``. Needed
 reads have priority over prefetches, and a prefetch never delays a queue
-write. The caches are cleared at the start of each stripe.
+write. The caches are cleared when the last pixel of a stripe issues.
 
 Throughput
 ~~~~~~~~~~

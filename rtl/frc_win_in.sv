@@ -1,0 +1,256 @@
+// Window stream intake, one instance for each field (PREVIOUS selects the previous field).
+// It walks the field's stripes and window lines, splits each beat into a luma and a chroma
+// word and writes the words into a ring of queue line slots that runs on across stripes and
+// fields. A line is taken only while its slot is free, and complete lines are counted for
+// the read side.
+module frc_win_in #(
+    parameter bit PREVIOUS = 1'b0
+) (
+    input  logic        clk,
+    input  logic        gclk,
+    input  logic        rst_n,
+    input  logic        gate_open,
+
+    input  logic        fld_start,
+    input  logic [11:0] fld_width,
+    input  logic [9:0]  fld_height,
+    input  logic [3:0]  fld_blocks,
+
+    // Bits 63:60 of a window beat carry nothing.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [63:0] s_tdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic        s_tvalid,
+    input  logic        s_tuser,
+    output logic        s_tready,
+
+    input  logic [11:0] lines_released,
+    output logic [11:0] lines_written,
+
+    output logic [1:0]  wr_en,
+    output logic [8:0]  wr_addr,
+    output logic [31:0] wr_y,
+    output logic [31:0] wr_c,
+    input  logic        wr_ack,
+
+    output logic        busy
+);
+
+    localparam int SLOTS = PREVIOUS ? 18 : 15;
+    localparam logic [8:0] SLOT_WORDS = PREVIOUS ? 9'd28 : 9'd34;
+    localparam logic [7:0] MARGIN = PREVIOUS ? 8'd68 : 8'd0;
+
+    typedef enum logic [1:0] {
+        IDLE,
+        PREP,
+        LOAD,
+        RUN
+    } state_t;
+
+    state_t      state;
+    logic        discarding;
+    logic        fld_pending;
+
+    logic        ready_q;
+    logic        accept;
+    logic        take;
+
+    logic        capture_valid;
+    logic [29:0] capture_y;
+    logic [29:0] capture_c;
+    logic [8:0]  capture_addr;
+    logic        capture_pair;
+    logic        capture_last;
+    logic        pop;
+
+    logic        wr_valid;
+    logic        wr_last;
+    logic        retire;
+
+    logic [11:0] stripe_end;
+    logic [5:0]  line_beats;
+    logic        stripe_last;
+    logic [11:0] next_remain;
+    logic [11:0] next_width;
+    logic [7:0]  next_window;
+    logic [11:0] next_end;
+    logic [5:0]  next_beats;
+    logic        next_last;
+
+    logic [5:0]  beat;
+    logic [9:0]  line;
+    logic [4:0]  slot;
+    logic [8:0]  slot_base;
+    logic [11:0] accept_line;
+
+    logic        beat_last;
+    logic        stripe_done;
+    logic        start;
+
+    state_t      state_d;
+    logic [11:0] accept_line_d;
+    logic        capture_valid_d;
+    logic        wr_valid_d;
+    logic [11:0] ring_used;
+
+    // Handshake and field start. The ready register is computed a cycle ahead, and the gate
+    // term keeps the ready low in a gated cycle.
+    assign s_tready = ready_q & gate_open;
+    assign accept = s_tvalid & s_tready;
+    assign take = accept & (~discarding | s_tuser);
+
+    assign start = fld_pending & gate_open & (state == IDLE);
+
+    assign beat_last = (beat == line_beats - 6'd1);
+    assign stripe_done = beat_last & (line == fld_height - 10'd1);
+
+    assign wr_valid = |wr_en;
+    assign retire = wr_valid & gate_open & (PREVIOUS | wr_ack);
+    assign pop = capture_valid & gate_open & (~wr_valid | retire);
+
+    // Next state of the walk, also used for the registered ready. It moves only while the
+    // gate is open, because the walk registers see no clock edge otherwise.
+    always_comb begin
+        state_d = state;
+        if (start) begin
+            state_d = PREP;
+        end else if (gate_open & (state == PREP)) begin
+            state_d = LOAD;
+        end else if (gate_open & (state == LOAD)) begin
+            state_d = RUN;
+        end else if (take & stripe_done & stripe_last) begin
+            state_d = IDLE;
+        end
+    end
+
+    assign accept_line_d = accept_line + {11'd0, take & beat_last};
+    assign capture_valid_d = take | (capture_valid & ~pop);
+    assign wr_valid_d = pop | (wr_valid & ~retire);
+    assign ring_used = accept_line_d - lines_released;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_q <= 1'b0;
+            fld_pending <= 1'b0;
+            capture_valid <= 1'b0;
+        end else begin
+            ready_q <= (state_d == RUN) & (ring_used < 12'(SLOTS)) & (PREVIOUS | ~capture_valid_d | ~wr_valid_d);
+            if (fld_start) begin
+                fld_pending <= 1'b1;
+            end else if (start) begin
+                fld_pending <= 1'b0;
+            end
+            capture_valid <= capture_valid_d;
+        end
+    end
+
+    // Capture register
+    always_ff @(posedge clk) begin
+        if (take) begin
+            capture_y <= {s_tdata[49:40], s_tdata[29:20], s_tdata[9:0]};
+            capture_c <= {s_tdata[59:50], s_tdata[39:30], s_tdata[19:10]};
+            capture_addr <= PREVIOUS ? slot_base + {4'd0, beat[5:1]} : slot_base + {3'd0, beat};
+            capture_pair <= PREVIOUS & (beat[0] ^ line[0]);
+            capture_last <= beat_last;
+        end
+    end
+
+    // Stripe plan for the stripe after the current one
+    always_comb begin
+        next_remain = fld_width - stripe_end;
+        if (stripe_end == 12'd0) begin
+            next_width = {5'd0, fld_blocks, 3'd0} - 12'd4;
+        end else if (next_remain > {5'd0, fld_blocks, 3'd0} + 12'd4) begin
+            next_width = {5'd0, fld_blocks, 3'd0};
+        end else begin
+            next_width = next_remain;
+        end
+        next_window = next_width[7:0] + MARGIN + 8'd2;
+    end
+
+    always_ff @(posedge gclk) begin
+        next_end <= stripe_end + next_width;
+        next_beats <= 6'(next_window / 8'd3);
+        next_last <= (stripe_end != 12'd0) & (next_remain <= {5'd0, fld_blocks, 3'd0} + 12'd4);
+    end
+
+    // Walk over stripes, lines and beats
+    always_ff @(posedge gclk) begin
+        if (start) begin
+            stripe_end <= 12'd0;
+        end else if ((state == LOAD) | (take & stripe_done)) begin
+            stripe_end <= next_end;
+            line_beats <= next_beats;
+            stripe_last <= next_last;
+        end
+        if (state == LOAD) begin
+            beat <= 6'd0;
+            line <= 10'd0;
+        end else if (take) begin
+            beat <= beat_last ? 6'd0 : beat + 6'd1;
+            if (stripe_done) begin
+                line <= 10'd0;
+            end else if (beat_last) begin
+                line <= line + 10'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            discarding <= 1'b0;
+            accept_line <= 12'd0;
+            slot <= 5'd0;
+            slot_base <= 9'd0;
+        end else begin
+            state <= state_d;
+            if (state == LOAD) begin
+                discarding <= 1'b1;
+            end else if (take) begin
+                discarding <= 1'b0;
+            end
+            accept_line <= accept_line_d;
+            if (take & beat_last) begin
+                if (slot == 5'(SLOTS - 1)) begin
+                    slot <= 5'd0;
+                    slot_base <= 9'd0;
+                end else begin
+                    slot <= slot + 5'd1;
+                    slot_base <= slot_base + SLOT_WORDS;
+                end
+            end
+        end
+    end
+
+    // Queue write, offered to the read side for the current field. While the intake gate is
+    // closed wr_en holds and the macro repeats the same write, which is harmless, so a line is
+    // counted only when its last write leaves the register.
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_en <= 2'b00;
+            lines_written <= 12'd0;
+        end else begin
+            if (pop) begin
+                wr_en <= capture_pair ? 2'b10 : 2'b01;
+            end else if (retire) begin
+                wr_en <= 2'b00;
+            end
+            if (retire & wr_last) begin
+                lines_written <= lines_written + 12'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (pop) begin
+            wr_addr <= capture_addr;
+            wr_y <= {2'b00, capture_y};
+            wr_c <= {2'b00, capture_c};
+            wr_last <= capture_last;
+        end
+    end
+
+    assign busy = fld_pending | capture_valid | wr_valid | (state == PREP) | (state == LOAD);
+
+endmodule
