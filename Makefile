@@ -1,0 +1,181 @@
+# Pileus-FRC: synthesis for both kits, the sky130 layout up to placement, and its checks
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+KIT_VIEWS := $(BUILD)/kit/sky130
+SYNTH_DIR := $(BUILD)/synth/sky130
+IHP_DIR := $(BUILD)/synth/ihp
+FLOW_DIR := $(BUILD)/flow
+REPORTS := $(FLOW_DIR)/reports
+EQUIV_DIR := $(BUILD)/equiv
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_SKY130 := $(call design_files,designs/frc.json)
+RTL_IHP := $(call design_files,designs/frc_ihp.json)
+SDC := $(wildcard constraints/*.sdc)
+
+export FLOW_KIT := $(KIT_VIEWS)
+export FLOW_RESULTS := $(FLOW_DIR)
+export FLOW_REPORTS := $(REPORTS)
+export FLOW_NETLIST := $(SYNTH_DIR)/frc.v
+
+# A stage runs again only when the content of its inputs changes. Its stamp holds their hash and is rewritten
+# only when the hash differs, so a touched but unchanged file starts nothing.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) | sha256sum > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha
+endef
+
+.PHONY: all kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
+        picture check_floorplan check_floorplan_fault equiv early early_ihp test_wrappers ci clean FORCE
+FORCE:
+
+all: timing picture check_floorplan equiv sta_ihp
+
+# Run-time kit views
+
+kit: $(KIT_VIEWS)/done
+$(STAMPS)/kit.sha: FORCE
+	$(call stamp,kit,scripts/prepare_kit.py $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/*/sky130_sram_*kbyte_1rw1r_32x*_8*))
+$(KIT_VIEWS)/done: $(STAMPS)/kit.sha
+	python3 scripts/prepare_kit.py $(KIT_VIEWS)
+	touch $@
+
+# Synthesis
+
+synth: $(SYNTH_DIR)/frc.v
+$(STAMPS)/synth.sha: FORCE $(KIT_VIEWS)/done
+	$(call stamp,synth,tools/frc_synth.tcl designs/frc.json $(RTL_SKY130) $(SDC) $(wildcard $(KIT_VIEWS)/*/*))
+$(SYNTH_DIR)/frc.v: $(STAMPS)/synth.sha
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,sky130,$(SYNTH_DIR),$(KIT_VIEWS),$(RTL_SKY130))
+
+synth_ihp: $(IHP_DIR)/frc.v
+$(STAMPS)/synth_ihp.sha: FORCE
+	$(call stamp,synth_ihp,tools/frc_synth.tcl designs/frc_ihp.json $(RTL_IHP) $(SDC))
+$(IHP_DIR)/frc.v: $(STAMPS)/synth_ihp.sha
+	mkdir -p $(IHP_DIR)
+	$(call synthesize,ihp,$(IHP_DIR),-,$(RTL_IHP))
+
+sta_ihp: $(IHP_DIR)/timing.txt
+$(STAMPS)/sta_ihp.sha: FORCE $(IHP_DIR)/frc.v
+	$(call stamp,sta_ihp,flow/ihp_synth_timing.tcl $(SDC) $(IHP_DIR)/frc.v)
+$(IHP_DIR)/timing.txt: $(STAMPS)/sta_ihp.sha
+	IHP_NETLIST=$(IHP_DIR)/frc.v IHP_REPORTS=$(IHP_DIR) sta -no_splash -threads 8 -exit flow/ihp_synth_timing.tcl > $(IHP_DIR)/timing.log 2>&1
+	{ grep -E "^(wns|tns|worst slack)" $(IHP_DIR)/timing.log; grep -E "group|VIOLATED|MET" $(IHP_DIR)/timing_groups.txt; } > $@
+	cat $@
+
+# Layout steps: each reads the previous step's database and its own script
+
+LAYOUT_COMMON := flow/views.tcl tools/pnr_hook.tcl $(SDC)
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+$(STAMPS)/floorplan.sha: FORCE $(SYNTH_DIR)/frc.v
+	$(call stamp,floorplan,flow/floorplan.tcl flow/scan_cells.tcl $(LAYOUT_COMMON) $(SYNTH_DIR)/frc.v)
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(REPORTS)
+	$(call layout_step,flow/floorplan.tcl,$(REPORTS)/1_floorplan.log)
+
+power_grid: $(FLOW_DIR)/2_power_grid.odb
+$(STAMPS)/power_grid.sha: FORCE $(FLOW_DIR)/1_floorplan.odb
+	$(call stamp,power_grid,flow/power_grid.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_floorplan.odb)
+$(FLOW_DIR)/2_power_grid.odb: $(STAMPS)/power_grid.sha
+	$(call layout_step,flow/power_grid.tcl,$(REPORTS)/2_power_grid.log)
+
+scan_swap: $(FLOW_DIR)/3_scan_swap.odb
+$(STAMPS)/scan_swap.sha: FORCE $(FLOW_DIR)/2_power_grid.odb
+	$(call stamp,scan_swap,flow/scan_swap.tcl flow/scan_cells.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_power_grid.odb)
+$(FLOW_DIR)/3_scan_swap.odb: $(STAMPS)/scan_swap.sha
+	$(call layout_step,flow/scan_swap.tcl,$(REPORTS)/3_scan_swap.log)
+
+global_place: $(FLOW_DIR)/4_global_place.odb
+$(STAMPS)/global_place.sha: FORCE $(FLOW_DIR)/3_scan_swap.odb
+	$(call stamp,global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_scan_swap.odb)
+$(FLOW_DIR)/4_global_place.odb: $(STAMPS)/global_place.sha
+	$(call layout_step,flow/global_place.tcl,$(REPORTS)/4_global_place.log)
+
+scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
+$(STAMPS)/scan_stitch.sha: FORCE $(FLOW_DIR)/4_global_place.odb
+	$(call stamp,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_global_place.odb)
+$(FLOW_DIR)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+	$(call layout_step,flow/scan_stitch.tcl,$(REPORTS)/5_scan_stitch.log)
+
+place: $(FLOW_DIR)/6_placed.odb
+$(STAMPS)/place.sha: FORCE $(FLOW_DIR)/5_scan_stitch.odb
+	$(call stamp,place,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_scan_stitch.odb)
+$(FLOW_DIR)/6_placed.odb: $(STAMPS)/place.sha
+	$(call layout_step,flow/detail_place.tcl,$(REPORTS)/6_placed.log)
+
+timing: $(REPORTS)/timing_summary.txt
+$(STAMPS)/timing.sha: FORCE $(FLOW_DIR)/6_placed.odb
+	$(call stamp,timing,flow/timing.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/6_placed.odb)
+$(REPORTS)/timing_summary.txt: $(STAMPS)/timing.sha
+	$(call layout_step,flow/timing.tcl,$(REPORTS)/timing.log)
+	cat $@
+
+picture: $(FLOW_DIR)/frc_placed.png
+$(STAMPS)/picture.sha: FORCE $(FLOW_DIR)/6_placed.odb
+	$(call stamp,picture,flow/picture.tcl $(FLOW_DIR)/6_placed.def)
+$(FLOW_DIR)/frc_placed.png: $(STAMPS)/picture.sha
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_placed.def PICTURE_PNG=$@ \
+		openroad -no_splash -threads 8 -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
+
+# Floorplan and scan targets, and a run on a damaged copy that must fail
+
+check_floorplan: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def \
+		--floorplan-script flow/floorplan.tcl --layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl
+
+check_floorplan_fault: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py scripts/damage_def.py
+	python3 scripts/damage_def.py $(FLOW_DIR)/6_placed.def $(FLOW_DIR)/damaged_rotated.def --rotate u_ram_cur_y.u_macro
+	if python3 scripts/check_floorplan.py $(FLOW_DIR)/damaged_rotated.def \
+		--floorplan-script flow/floorplan.tcl --layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl; then \
+		echo "check_floorplan passed a rotated macro"; exit 1; \
+	else \
+		echo "check_floorplan refused the rotated macro, as it must"; \
+	fi
+
+# Equivalence of the placed, scan-stitched netlist with the RTL, functional mode (scan_en low)
+
+equiv: $(EQUIV_DIR)/run.log
+$(STAMPS)/equiv.sha: FORCE $(FLOW_DIR)/6_placed.odb
+	$(call stamp,equiv,$(FLOW_DIR)/6_placed.v $(RTL_SKY130) $(EQUIV_JOB) scripts/strip_scan_outputs.py)
+$(EQUIV_DIR)/run.log: $(STAMPS)/equiv.sha
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call reference,$(EQUIV_DIR)/in/ref.v,$(RTL_SKY130),$(EQUIV_LIBS))
+	python3 scripts/strip_scan_outputs.py $(FLOW_DIR)/6_placed.v $(EQUIV_DIR)/in/placed.v
+	libs=$$(printf "'%s', " $(abspath $(EQUIV_LIBS))); sed -e "s|@LIBS@|$${libs%, }|" $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	$(call prove,$$(readlink -f $(EQUIV_DIR)))
+	tail -3 $@
+
+EQUIV_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(wildcard $(KIT_VIEWS)/lib/*.lib)
+
+# Sign-off's early checks on the placed layout, and the wrappers against the kit models
+
+early: $(FLOW_DIR)/6_placed.odb
+	signoff run signoff/frc.toml --early $(FLOW_DIR)/6_placed.def
+
+early_ihp: $(IHP_DIR)/frc.v
+	signoff run signoff/frc_ihp.toml --early $(IHP_DIR)/frc.v
+
+test_wrappers:
+	mkdir -p $(BUILD)/tests
+	$(call simulate,tests/kit/sky130.f,frc_wrappers_tb,1,$(BUILD)/tests/wrappers_sky130.log)
+	$(call simulate,tests/kit/ihp.f,frc_wrappers_tb,1,$(BUILD)/tests/wrappers_ihp.log)
+	grep -h "passed" $(BUILD)/tests/wrappers_*.log
+
+# Everything that a landing must pass, from the committed files
+
+ci: all check_floorplan_fault early early_ihp test_wrappers
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,365 @@
+# Floorplan: outline from the synthesized area, SRAM tiers, pins by side, keep-outs and taps
+
+source flow/views.tcl
+source flow/scan_cells.tcl
+read_verilog $::env(FLOW_NETLIST)
+link_design frc
+read_sdc constraints/frc_func.sdc
+if {[info exists ::env(FLOW_HOOK)]} {
+    source $::env(FLOW_HOOK)
+}
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+file mkdir $results $reports
+
+# Targets
+set utilization 0.46
+set aspect 1.6
+set site_width 0.46
+set row_height 2.72
+set die_margin 10.0
+set sram_gap 60.0
+set halo 4.0
+set mouth 30.0
+set grid_step 6.9
+set grid_offset 0.8
+set min_channel 30.0
+set edge_strip 18.0
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc to_dbu {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Areas: standard cells as they will be after the scan swap
+set macros {}
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[dict exists $scan_twin [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twin [$master getName]]]
+        set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+if {[llength $macros] != 10} {
+    error "expected 10 SRAM macros, found [llength $macros]"
+}
+
+set core_area [expr {$macro_area + $cell_area / $utilization}]
+set core_width [snap_down [expr {sqrt($core_area * $aspect)}] $site_width]
+set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+
+# SRAM tiers and their orientation by the LEF pins
+# Each entry: instance, tier, the edge that port 0's data pins face, and the side that port 0's control pins face.
+set plan {
+    u_ram_vec.u_macro     north bottom east
+    u_ram_coef.u_macro_0  north bottom west
+    u_ram_coef.u_macro_1  north bottom east
+    u_ram_coef.u_macro_2  north bottom west
+    u_ram_cur_y.u_macro   middle top west
+    u_ram_cur_c.u_macro   middle top east
+    u_ram_prv0_y.u_macro  middle top west
+    u_ram_prv0_c.u_macro  south bottom west
+    u_ram_prv1_y.u_macro  south bottom east
+    u_ram_prv1_c.u_macro  south bottom west
+}
+
+# The edges of a master that hold port 0's data (din0[0]) and control (csb0) pins, unturned
+proc pin_edge {master pin} {
+    set mterm [$master findMTerm $pin]
+    set box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    if {[$box xMin] == 0} { return west }
+    if {[$box xMax] == $width} { return east }
+    if {[$box yMin] == 0} { return bottom }
+    if {[$box yMax] == $height} { return top }
+    error "[$master getName]/$pin lies inside the macro"
+}
+
+proc orientation {master data_edge control_side} {
+    set flip_y [expr {[pin_edge $master din0[0]] ne $data_edge}]
+    set flip_x [expr {[pin_edge $master csb0] ne $control_side}]
+    return [lindex {R0 MY MX R180} [expr {$flip_y * 2 + $flip_x}]]
+}
+
+# Pins that each channel serves, for the share of height it gets
+proc edge_pins {master edge} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[catch {pin_edge $master [$mterm getName]} side]} continue
+        if {$side eq $edge} { incr count }
+    }
+    return $count
+}
+
+set tier_members {north {} middle {} south {}}
+foreach {name tier data_edge control_side} $plan {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "SRAM $name is missing from the netlist"
+    }
+    dict lappend tier_members $tier [list $inst $data_edge $control_side]
+}
+
+proc tier_height {members} {
+    set height 0
+    foreach member $members {
+        set height [expr {max($height, [microns [[[lindex $member 0] getMaster] getHeight]])}]
+    }
+    return $height
+}
+
+proc tier_width {members} {
+    set width 0
+    foreach member $members {
+        set width [expr {$width + [microns [[[lindex $member 0] getMaster] getWidth]]}]
+    }
+    return $width
+}
+
+# Channel 1 serves the north tier's bottom pins and the middle tier's top pins, channel 2 the middle tier's
+# bottom and the south tier's top, and the south strip the south tier's bottom.
+set channel_pins {0 0 0}
+foreach {tier facing} {north {0 bottom} middle {0 top 1 bottom} south {1 top 2 bottom}} {
+    foreach member [dict get $tier_members $tier] {
+        lassign $member inst data_edge
+        set master [$inst getMaster]
+        set flipped [expr {[pin_edge $master din0[0]] ne $data_edge}]
+        foreach {channel edge} $facing {
+            set lef_edge $edge
+            if {$flipped} {
+                set lef_edge [expr {$edge eq "top" ? "bottom" : "top"}]
+            }
+            lset channel_pins $channel [expr {[lindex $channel_pins $channel] + [edge_pins $master $lef_edge]}]
+        }
+    }
+}
+
+# Die: the core starts on the site grid
+set core_left [expr {ceil($die_margin / $site_width) * $site_width}]
+set core_bottom [expr {ceil($die_margin / $row_height) * $row_height}]
+set core_height [expr {$rows * $row_height}]
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 [expr {$core_left + $core_width + $die_margin}] [expr {$core_bottom + $core_height + $die_margin}]] \
+    -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] [expr {$core_bottom + $core_height}]]
+source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# Heights: the channels share what the tiers leave, by the SRAM pins that face each
+set stack [expr {[tier_height [dict get $tier_members north]] + [tier_height [dict get $tier_members middle]] + [tier_height [dict get $tier_members south]]}]
+set spare [expr {$core_height - $stack - $edge_strip - 4 * $grid_step}]
+set pin_sum [tcl::mathop::+ {*}$channel_pins]
+set channel_heights {}
+foreach pins $channel_pins {
+    lappend channel_heights [expr {max($min_channel, $spare * $pins / $pin_sum)}]
+}
+
+# Widths: the north tier's two port-0 channels share what its SRAMs and the gap between the unused port-1
+# sides leave; the lower tiers keep 60 um channels and leave the rest to the east region
+set north_width [tier_width [dict get $tier_members north]]
+set lower_width [tier_width [dict get $tier_members middle]]
+set north_gap [snap_down [expr {($core_width - $north_width - $sram_gap) / 2.0}] $site_width]
+set east_region [expr {$core_width - $lower_width - 3 * $sram_gap}]
+if {$north_gap < $sram_gap || $east_region < $sram_gap || $spare < 3 * $min_channel} {
+    error [format "outline %.1f x %.1f um is too small for the SRAM tiers" $core_width $core_height]
+}
+
+# Macro placement, tier by tier from the top
+proc place_sram {member x top} {
+    lassign $member inst data_edge control_side
+    set master [$inst getMaster]
+    set height [microns [$master getHeight]]
+    set orient [orientation $master $data_edge $control_side]
+    set y [expr {$top - $height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    return [expr {$x + [microns [$master getWidth]]}]
+}
+
+proc grid_top {limit} {
+    global grid_step grid_offset
+    return [expr {floor(($limit - $grid_offset) / $grid_step) * $grid_step + $grid_offset}]
+}
+
+lassign $channel_heights channel_1 channel_2 south_strip
+
+# Every SRAM's top edge lies 0.8 um above a 6.9 um grid line (the router's tiles). The core's edge can't be
+# put there without many spare rows, so the north tier stands 18 to 25 um below it, over a strip of rows that
+# holds the root clock gates and the logic at the north pins. Below 14 um past the halo the taps drop the strip.
+set north [dict get $tier_members north]
+set north_top [grid_top [expr {$core_top - $edge_strip}]]
+set x $core_left
+foreach member [lrange $north 0 1] gap [list $north_gap 0] {
+    set x [expr {[place_sram $member $x $north_top] + $gap}]
+}
+set x $core_right
+foreach member [lreverse [lrange $north 2 3]] gap [list $north_gap 0] {
+    set x [expr {$x - [microns [[[lindex $member 0] getMaster] getWidth]]}]
+    place_sram $member $x $north_top
+    set x [expr {$x - $gap}]
+}
+set north_bottom [expr {$north_top - [tier_height $north]}]
+set middle_top [grid_top [expr {$north_bottom - $channel_1}]]
+set south_top [grid_top [expr {$middle_top - [tier_height [dict get $tier_members middle]] - $channel_2}]]
+foreach tier {middle south} top [list $middle_top $south_top] {
+    set x [expr {$core_left + $sram_gap}]
+    foreach member [dict get $tier_members $tier] {
+        set x [expr {ceil(([place_sram $member $x $top] + $sram_gap - $core_left) / $site_width) * $site_width + $core_left}]
+    }
+}
+set south_bottom [expr {$south_top - [tier_height [dict get $tier_members south]]}]
+if {$south_bottom - $core_bottom < $min_channel} {
+    error [format "south strip of %.1f um is below %.1f um" [expr {$south_bottom - $core_bottom}] $min_channel]
+}
+
+# Keep-outs: a halo round every SRAM, and soft blockages at the mouths of the channels between them
+foreach inst $macros {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - [to_dbu $halo]}] [expr {[$box yMin] - [to_dbu $halo]}] \
+        [expr {[$box xMax] + [to_dbu $halo]}] [expr {[$box yMax] + [to_dbu $halo]}]
+}
+
+proc mouth_blockages {members} {
+    global block mouth
+    set keyed {}
+    foreach member $members {
+        set inst [lindex $member 0]
+        lappend keyed [list [[$inst getBBox] xMin] $inst]
+    }
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set left [[lindex $sorted [expr {$i - 1}]] getBBox]
+        set right [[lindex $sorted $i] getBBox]
+        set x1 [$left xMax]
+        set x2 [$right xMin]
+        set y1 [expr {max([$left yMin], [$right yMin])}]
+        set y2 [expr {min([$left yMax], [$right yMax])}]
+        foreach {low high} [list $y1 [expr {$y1 + [to_dbu $mouth]}] [expr {$y2 - [to_dbu $mouth]}] $y2] {
+            set blockage [odb::dbBlockage_create $block $x1 $low $x2 $high]
+            $blockage setSoft
+        }
+    }
+}
+foreach tier {north middle south} {
+    mouth_blockages [dict get $tier_members $tier]
+}
+
+# Pins by side, kept off the west and east stretches where an SRAM lies flush against the core's edge
+set west_pins [concat [get_ports {s_cur_*}] [get_ports {s_prv_*}] [get_ports {mv_*}]]
+set east_pins [get_ports {m_out_*}]
+set north_pins [concat [get_ports {s_axil_*}] [get_ports {clk ctl_clk rst_n ctl_rst_n}]]
+set south_pins [concat [get_ports {scan_en test_mode}] [get_ports {scan_in[*]}] [get_ports {scan_out[*]}]]
+foreach edge {left right top bottom} ports [list $west_pins $east_pins $north_pins $south_pins] {
+    set_io_pin_constraint -region $edge:* -pin_names [lmap port $ports {get_full_name $port}]
+}
+set excluded {}
+foreach edge {left right} member [list [lindex $north 0] [lindex $north end]] {
+    set box [[lindex $member 0] getBBox]
+    lappend excluded -exclude [format "%s:%.2f-%.2f" $edge [expr {[microns [$box yMin]] - 2}] [expr {[microns [$box yMax]] + 2}]]
+}
+place_pins -hor_layers met3 -ver_layers met2 {*}$excluded
+
+# Taps
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
+
+# Root clock gates in the north strip, next to the clock pins, on free sites of the top rows
+proc pin_x {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc free_site {row x width} {
+    global block
+    set box [$row getBBox]
+    set step [$row getSpacing]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $step) * $step}]
+    set y [$box yMin]
+    for {set tries 0} {$tries < 2000} {incr tries} {
+        set clear 1
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} continue
+            set other [$inst getBBox]
+            if {[$other yMin] <= $y && [$other yMax] > $y && [$other xMin] < $x + $width + $step && [$other xMax] > $x - $step} {
+                set clear 0
+                set x [expr {[$box xMin] + (([$other xMax] + $step - [$box xMin] + $step - 1) / $step) * $step}]
+                break
+            }
+        }
+        if {$clear && $x + $width <= [$box xMax]} {
+            return $x
+        }
+    }
+    error "no free site for a clock gate in row [$row getName]"
+}
+
+set top_row ""
+foreach row [$block getRows] {
+    if {$top_row eq "" || [[$row getBBox] yMin] > [[$top_row getBBox] yMin]} {
+        set top_row $row
+    }
+}
+foreach gates {{u_cg_intake.u_cell u_cg_front.u_cell u_cg_back.u_cell u_cg_out.u_cell} {u_cg_ctl.u_cell}} clock {clk ctl_clk} {
+    set x [pin_x $clock]
+    foreach name $gates {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} {
+            error "root clock gate $name is missing"
+        }
+        set width [[$gate getMaster] getWidth]
+        set x [free_site $top_row $x $width]
+        $gate setOrient [$top_row getOrient]
+        $gate setLocation $x [[$top_row getBBox] yMin]
+        $gate setPlacementStatus FIRM
+        set x [expr {$x + $width}]
+    }
+}
+
+# Record of the derivation
+set record [open $reports/floorplan.txt w]
+puts $record [format "cell area with scan     %10.1f um2" $cell_area]
+puts $record [format "macro area              %10.1f um2" $macro_area]
+puts $record [format "core                    %10.1f x %.1f um (%.3f)" $core_width $core_height [expr {$core_width / $core_height}]]
+puts $record [format "utilization             %10.1f %%" [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+puts $record [format "channel pins            %s" $channel_pins]
+puts $record [format "channel 1, 2, strip     %.1f %.1f %.1f um" [expr {$north_bottom - $middle_top}] [expr {$middle_top - [tier_height [dict get $tier_members middle]] - $south_top}] [expr {$south_bottom - $core_bottom}]]
+puts $record [format "north gaps              %.1f %.1f %.1f um" $north_gap $sram_gap $north_gap]
+puts $record [format "east region             %.1f um" $east_region]
+foreach inst $macros {
+    set box [$inst getBBox]
+    puts $record [format "%-24s %-5s %9.3f %9.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]
+}
+close $record
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

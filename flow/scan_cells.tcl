@@ -1,0 +1,28 @@
+# Scan twin of each flip-flop that synthesis may use; pins keep their names and add SCD and SCE
+
+set scan_twin {
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfrtn_1 sky130_fd_sc_hd__sdfrtn_1
+    sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+    sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfrbp_1 sky130_fd_sc_hd__sdfrbp_1
+    sky130_fd_sc_hd__dfrbp_2 sky130_fd_sc_hd__sdfrbp_2
+    sky130_fd_sc_hd__dfsbp_1 sky130_fd_sc_hd__sdfsbp_1
+    sky130_fd_sc_hd__dfsbp_2 sky130_fd_sc_hd__sdfsbp_2
+    sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__sdfxbp_1
+    sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__sdfxbp_2
+    sky130_fd_sc_hd__dfbbp_1 sky130_fd_sc_hd__sdfbbp_1
+    sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__sdfbbn_1
+    sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__sdfbbn_2
+    sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__sedfxtp_1
+    sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__sedfxbp_1
+}
+
+# Inferred clock gates come with the test enable tied low
+set test_gates {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}

@@ -1,0 +1,47 @@
+# Pileus-FRC on sky130hd, the block frc
+
+include = "signoff/frc.limits.toml"
+design = "designs/frc.json"
+
+# Clocks of one source: ctl_clk is divided from clk's source outside the block and timed with it, so the
+# reset-state synchronizers between the domains (u_sync_ctl_alive, u_sync_core_alive) are timed paths too.
+related_clocks = [["clk", "ctl_clk"]]
+
+[files]
+synth = "build/synth/sky130/frc.v"
+def = "build/flow/6_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frc_shift.sdc"]
+
+# The layout reads copies of the SRAM abstracts with antenna gate area on their inputs.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_ram_*.u_macro*/addr0*", "u_ram_*.u_macro*/addr1*", "u_ram_*.u_macro*/wmask0*"]
+reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its tables, which no cell can drive; these pins are held to the SDC's 0.75 ns."
+
+# Resets: asserted at once, released through two-flop synchronizers in each domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "Asynchronous reset pins, which reach only the reset synchronizers u_rst_core and u_rst_ctl."
+
+# Scan is added after synthesis and compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops, their chains and the clock gates' test enables are inserted after the floorplan, with scan_en low in functional use."
