@@ -35,7 +35,7 @@ define stamp
 endef
 
 .PHONY: all kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
-        picture check_floorplan check_floorplan_fault equiv early early_ihp test_wrappers ci clean FORCE
+        picture check_floorplan check_floorplan_fault layout_fault equiv early early_ihp test_wrappers ci clean FORCE
 FORCE:
 
 all: timing picture check_floorplan equiv sta_ihp
@@ -69,9 +69,12 @@ sta_ihp: $(IHP_DIR)/timing.txt
 $(STAMPS)/sta_ihp.sha: FORCE $(IHP_DIR)/frc.v
 	$(call stamp,sta_ihp,flow/ihp_synth_timing.tcl $(SDC) $(IHP_DIR)/frc.v)
 $(IHP_DIR)/timing.txt: $(STAMPS)/sta_ihp.sha
-	IHP_NETLIST=$(IHP_DIR)/frc.v IHP_REPORTS=$(IHP_DIR) sta -no_splash -threads 8 -exit flow/ihp_synth_timing.tcl > $(IHP_DIR)/timing.log 2>&1
-	{ grep -E "^(wns|tns|worst slack)" $(IHP_DIR)/timing.log; grep -E "group|VIOLATED|MET" $(IHP_DIR)/timing_groups.txt; } > $@
-	cat $@
+	IHP_NETLIST=$(IHP_DIR)/frc.v IHP_REPORTS=$(IHP_DIR) openroad -no_splash -threads 8 -exit flow/ihp_synth_timing.tcl > $(IHP_DIR)/timing.log 2>&1
+	{ grep -E "^(wns|tns|worst slack)" $(IHP_DIR)/timing.log; grep -E "group|VIOLATED|MET" $(IHP_DIR)/timing_groups.txt; } > $@.new
+	cat $@.new
+	awk '/^worst slack max/ { found = 1; if ($$4 < 0) bad = 1 } END { exit !(found && !bad) }' $@.new || \
+		{ echo "IHP post-synthesis setup is not met at slow_1p08V_125C"; exit 1; }
+	mv $@.new $@
 
 # Layout steps: each reads the previous step's database and its own script
 
@@ -143,6 +146,19 @@ check_floorplan_fault: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py scrip
 		echo "check_floorplan refused the rotated macro, as it must"; \
 	fi
 
+# The placed timing step on a constraint that matches nothing, which must stop it
+
+layout_fault: $(FLOW_DIR)/6_placed.odb flow/timing.tcl
+	mkdir -p $(BUILD)/layout_fault
+	echo 'set_input_delay 1.0 -clock clk [get_ports no_such_port]' > $(BUILD)/layout_fault/stray.sdc
+	if FLOW_EXTRA_SDC=$(BUILD)/layout_fault/stray.sdc FLOW_REPORTS=$(BUILD)/layout_fault \
+		$(call layout_step,flow/timing.tcl,$(BUILD)/layout_fault/timing.log); then \
+		echo "the placed timing step passed a constraint that matches nothing"; exit 1; \
+	else \
+		grep -h "constraint:" $(BUILD)/layout_fault/flow_faults.txt; \
+		echo "the placed timing step refused the stray constraint, as it must"; \
+	fi
+
 # Equivalence of the placed, scan-stitched netlist with the RTL, functional mode (scan_en low)
 
 equiv: $(EQUIV_DIR)/run.log
@@ -162,10 +178,10 @@ EQUIV_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 # Sign-off's early checks on the placed layout, and the wrappers against the kit models
 
 early: $(FLOW_DIR)/6_placed.odb
-	signoff run signoff/frc.toml --early $(FLOW_DIR)/6_placed.def
+	signoff run signoff/frc.toml --early $(FLOW_DIR)/6_placed.def --out $(BUILD)/signoff/frc.early
 
 early_ihp: $(IHP_DIR)/frc.v
-	signoff run signoff/frc_ihp.toml --early $(IHP_DIR)/frc.v
+	signoff run signoff/frc_ihp.toml --early $(IHP_DIR)/frc.v --out $(BUILD)/signoff/frc_ihp.early
 
 test_wrappers:
 	mkdir -p $(BUILD)/tests
@@ -175,7 +191,8 @@ test_wrappers:
 
 # Everything that a landing must pass, from the committed files
 
-ci: all check_floorplan_fault early early_ihp test_wrappers
+ci:
+	bash scripts/ci_checks.sh
 
 clean:
 	rm -rf $(BUILD)/*

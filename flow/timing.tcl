@@ -9,6 +9,9 @@ set faults {}
 # Constraints, and any of their queries that matched nothing
 with_output_to_variable sdc_log {
     read_sdc constraints/frc_func.sdc
+    if {[info exists ::env(FLOW_EXTRA_SDC)]} {
+        read_sdc $::env(FLOW_EXTRA_SDC)
+    }
 }
 puts -nonewline $sdc_log
 foreach line [split $sdc_log \n] {

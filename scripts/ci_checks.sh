@@ -1,0 +1,42 @@
+#!/bin/bash
+# Every check that a landing must pass, each run even when an earlier one failed
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+check() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > build/ci/$name.log 2>&1; then
+        passed=$((passed + 1))
+        tail -3 build/ci/$name.log
+        echo "== $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        tail -30 build/ci/$name.log
+        echo "== $name FAILED (build/ci/$name.log)"
+    fi
+}
+
+check model python3 -m unittest discover -s model
+check function signoff run signoff/frc.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+check layout make timing picture
+check floorplan make check_floorplan
+check floorplan_fault make check_floorplan_fault
+check layout_fault make layout_fault
+check equivalence make equiv
+check early make early
+check early_ihp make early_ihp
+check ihp_timing make sta_ihp
+check wrappers make test_wrappers
+
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
