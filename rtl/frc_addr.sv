@@ -75,7 +75,7 @@ module frc_addr #(
 );
 
     localparam int T = TAPS_PER_FIELD;
-    localparam int FE_BITS = 68;
+    localparam int FE_BITS = 52;
 
     // Values of v in -24..39 modulo the tap count
     function automatic logic [1:0] mod_taps(input logic signed [5:0] v);
@@ -116,11 +116,21 @@ module frc_addr #(
     logic                pop;
     logic [FE_BITS-1:0]  head;
 
-    logic [10:0]         in_x;
+    logic signed [8:0]   fe_q;
+    logic [6:0]          fe_column;
+    logic signed [10:0]  fe_line_pos;
+    logic [1:0]          fe_y_cache;
+    logic [3:0]          fe_above;
+    logic [3:0]          fe_below;
+    logic [9:0]          below;
+
+    logic signed [8:0]   in_q;
+    logic [6:0]          in_column;
+    logic signed [10:0]  in_line_pos;
     logic [9:0]          in_y;
-    logic [10:0]         in_xs;
-    logic signed [16:0]  in_dx;
-    logic signed [13:0]  in_dy;
+    logic [1:0]          in_y_cache;
+    logic [3:0]          in_above;
+    logic [3:0]          in_below;
     logic                in_sof;
     logic                in_sol;
     logic                in_eol;
@@ -145,10 +155,6 @@ module frc_addr #(
     logic [11:0]         f4a_ring_line;
     logic [3:0]          f4a_slot_cur;
     logic [4:0]          f4a_slot_prv;
-
-    logic signed [8:0]   q_round;
-    logic signed [10:0]  line_pos;
-    logic [9:0]          below;
 
     // F4b
     logic                f4b_valid;
@@ -230,7 +236,7 @@ module frc_addr #(
     assign fe_ready = ready_q;
     assign head = fifo_data[fifo_rd];
 
-    assign {in_x, in_y, in_xs, in_dx, in_dy, in_sof, in_sol, in_eol, in_eos, in_eof} = head;
+    assign {in_q, in_column, in_line_pos, in_y, in_y_cache, in_above, in_below, in_sof, in_sol, in_eol, in_eos, in_eof} = head;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -250,9 +256,20 @@ module frc_addr #(
         end
     end
 
+    // F4a terms are formed before the buffer, so that its read mux leads straight to the F4a
+    // registers. The field copies used here cannot change while a pixel waits in the buffer.
+    assign fe_q = 9'((fe_dx + 17'sd128) >>> 8);
+    assign fe_column = 7'(fe_x - fe_xs);
+    assign fe_line_pos = 11'((fe_dy + (fld_parity ? 14'sd0 : -14'sd512)) >>> 3);
+    assign fe_y_cache = 2'(fe_y % 10'(T));
+    assign fe_above = (fe_y > 10'd15) ? 4'd15 : fe_y[3:0];
+    assign below = fld_height - 10'd1 - fe_y;
+    assign fe_below = (below > 10'd15) ? 4'd15 : below[3:0];
+
     always_ff @(posedge clk) begin
         if (push) begin
-            fifo_data[fifo_wr] <= {fe_x, fe_y, fe_xs, fe_dx, fe_dy, fe_sof, fe_sol, fe_eol, fe_eos, fe_eof};
+            fifo_data[fifo_wr] <= {fe_q, fe_column, fe_line_pos, fe_y, fe_y_cache, fe_above, fe_below,
+                                   fe_sof, fe_sol, fe_eol, fe_eos, fe_eof};
         end
     end
 
@@ -287,21 +304,17 @@ module frc_addr #(
         end
     end
 
-    // F4a: rounding of dx, column in the stripe, vertical position
-    assign q_round = 9'((in_dx + 17'sd128) >>> 8);
-    assign line_pos = 11'((in_dy + (fld_parity ? 14'sd0 : -14'sd512)) >>> 3);
-    assign below = fld_height - 10'd1 - in_y;
-
+    // F4a
     always_ff @(posedge clk) begin
         if (advance) begin
             f4a_flags <= {in_sof, in_sol, in_eol, in_eos, in_eof};
-            f4a_q <= q_round;
-            f4a_column <= 7'(in_x - in_xs);
-            f4a_line_pos <= line_pos;
+            f4a_q <= in_q;
+            f4a_column <= in_column;
+            f4a_line_pos <= in_line_pos;
             f4a_y <= in_y;
-            f4a_y_cache <= 2'(in_y % 10'(T));
-            f4a_above <= (in_y > 10'd15) ? 4'd15 : in_y[3:0];
-            f4a_below <= (below > 10'd15) ? 4'd15 : below[3:0];
+            f4a_y_cache <= in_y_cache;
+            f4a_above <= in_above;
+            f4a_below <= in_below;
             f4a_ring_line <= ring_line;
             f4a_slot_cur <= slot_cur;
             f4a_slot_prv <= slot_prv;

@@ -2,7 +2,9 @@
 // Each lane weights T current and T interpolated previous samples with the signed taps of one
 // coefficient entry, rounds the sum at unity 1024 and clips it to ten bits. A product is split on
 // the sample's upper and lower five bits in P6 and recombined inside the pair sums of P7, which
-// keeps both multiply stages short. P8 adds the pairs and P9 clips.
+// keeps both multiply stages short. From P7 on we keep every sum as a whole part above bit 10
+// and a fraction below it, so P8 adds the pairs in two narrow trees and P9 adds the rounded
+// fraction's carry before the clip.
 module frc_filter #(
     parameter int TAPS_PER_FIELD = 4
 ) (
@@ -34,6 +36,7 @@ module frc_filter #(
     logic [2:0] sof;
     logic [2:0] eof;
     logic [9:0] result [2];
+    logic [14:0] total [2];
 
     // Flags alongside the data
     always_ff @(posedge clk or negedge rst_n) begin
@@ -60,11 +63,14 @@ module frc_filter #(
         logic signed [16:0] p6_cur_high [T];
         logic signed [16:0] p6_prv_low [T];
         logic signed [16:0] p6_prv_high [T];
-        logic signed [22:0] p7_pair [T];
+        logic signed [13:0] p7_whole [T];
+        logic        [11:0] p7_fraction [T];
+        logic        [14:0] whole_sum;
         /* verilator lint_off UNUSEDSIGNAL */
-        logic        [24:0] pair_total;
+        logic        [12:0] fraction_sum;
         /* verilator lint_on UNUSEDSIGNAL */
-        logic        [14:0] p8_sum;
+        logic        [14:0] p8_whole;
+        logic        [2:0]  p8_carry;
 
         assign cur = (lane == 0) ? p5_cur_y : p5_cur_c;
         assign prv = (lane == 0) ? p5_prv_y : p5_prv_c;
@@ -79,36 +85,45 @@ module frc_filter #(
             end
         end
 
-        // P7 products of one line pair
+        // P7 products of one line pair, whole part and fraction
         always_ff @(posedge clk) begin
             for (int i = 0; i < T; i++) begin
-                p7_pair[i] <= {{6{p6_cur_low[i][16]}}, p6_cur_low[i]}
-                            + {p6_cur_high[i][16], p6_cur_high[i], 5'd0}
-                            + {{6{p6_prv_low[i][16]}}, p6_prv_low[i]}
-                            + {p6_prv_high[i][16], p6_prv_high[i], 5'd0};
+                p7_whole[i] <= 14'(p6_cur_low[i] >>> 10)
+                             + 14'(p6_cur_high[i] >>> 5)
+                             + 14'(p6_prv_low[i] >>> 10)
+                             + 14'(p6_prv_high[i] >>> 5);
+                p7_fraction[i] <= {2'd0, p6_cur_low[i][9:0]}
+                                + {2'd0, p6_cur_high[i][4:0], 5'd0}
+                                + {2'd0, p6_prv_low[i][9:0]}
+                                + {2'd0, p6_prv_high[i][4:0], 5'd0};
             end
         end
 
-        // P8 rounded sum, fraction dropped
+        // P8 pair sums, the whole parts taking the fractions' carries
         always_comb begin
-            pair_total = 25'd512;
+            whole_sum = 15'd0;
+            fraction_sum = 13'd512;
             for (int i = 0; i < T; i++) begin
-                pair_total = pair_total + {{2{p7_pair[i][22]}}, p7_pair[i]};
+                whole_sum = whole_sum + 15'(p7_whole[i]) + {13'd0, p7_fraction[i][11:10]};
+                fraction_sum = fraction_sum + {3'd0, p7_fraction[i][9:0]};
             end
         end
 
         always_ff @(posedge clk) begin
-            p8_sum <= pair_total[24:10];
+            p8_whole <= whole_sum;
+            p8_carry <= fraction_sum[12:10];
         end
 
-        // P9 clip
+        // P9 rounding and clip
+        assign total[lane] = p8_whole + {12'd0, p8_carry};
+
         always_comb begin
-            if (p8_sum[14]) begin
+            if (total[lane][14]) begin
                 result[lane] = 10'd0;
-            end else if (p8_sum[13:10] != 4'd0) begin
+            end else if (total[lane][13:10] != 4'd0) begin
                 result[lane] = 10'd1023;
             end else begin
-                result[lane] = p8_sum[9:0];
+                result[lane] = total[lane][9:0];
             end
         end
     end

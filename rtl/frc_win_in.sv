@@ -1,8 +1,9 @@
 // Window stream intake, one instance for each field (PREVIOUS selects the previous field).
-// It walks the field's stripes and window lines, splits each beat into a luma and a chroma
-// word and writes the words into a ring of queue line slots that runs on across stripes and
-// fields. A line is taken only while its slot is free, and complete lines are counted for
-// the read side.
+// Beats land in a two-entry port buffer whose ready comes from a register, so the port feeds
+// only flops. The walk over the field's stripes and window lines works on the buffer head: it
+// drops beats until tuser, splits each beat into a luma and a chroma word and writes the words
+// into a ring of queue line slots that runs on across stripes and fields. A line is taken only
+// while its slot is free, and complete lines are counted for the read side.
 module frc_win_in #(
     parameter bit PREVIOUS = 1'b0
 ) (
@@ -52,8 +53,24 @@ module frc_win_in #(
     logic        fld_pending;
 
     logic        ready_q;
-    logic        accept;
+    logic        ready_d;
+    logic        push;
+    logic [1:0]  held;
+    logic        write_index;
+    logic        read_index;
+    logic [59:0] held_data [2];
+    logic        held_user [2];
+    logic        head_valid;
+    logic [59:0] head_data;
+    logic        head_user;
+    logic        walking;
     logic        take;
+    logic        drop;
+    logic        pull;
+    logic        room_q;
+    logic        buffer_room;
+    logic [6:0]  beats_left;
+    logic        field_room;
 
     logic        capture_valid;
     logic [29:0] capture_y;
@@ -93,11 +110,27 @@ module frc_win_in #(
     logic        wr_valid_d;
     logic [11:0] ring_used;
 
-    // Handshake and field start. The ready register is computed a cycle ahead, and the gate
-    // term keeps the ready low in a gated cycle.
+    // Port buffer. The ready for the next cycle assumes that a beat arrives whenever the port is
+    // ready, so it never looks at the port itself.
     assign s_tready = ready_q & gate_open;
-    assign accept = s_tvalid & s_tready;
-    assign take = accept & (~discarding | s_tuser);
+    assign push = s_tvalid & s_tready;
+
+    assign head_valid = held != 2'd0;
+    assign head_data = held_data[read_index];
+    assign head_user = held_user[read_index];
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            held_data[write_index] <= s_tdata[59:0];
+            held_user[write_index] <= s_tuser;
+        end
+    end
+
+    // Walk handshake. Beats before tuser are dropped without waiting for a slot.
+    assign walking = head_valid & gate_open & (state == RUN);
+    assign take = walking & room_q & (~discarding | head_user);
+    assign drop = walking & discarding & ~head_user;
+    assign pull = take | drop;
 
     assign start = fld_pending & gate_open & (state == IDLE);
 
@@ -108,8 +141,8 @@ module frc_win_in #(
     assign retire = wr_valid & gate_open & (PREVIOUS | wr_ack);
     assign pop = capture_valid & gate_open & (~wr_valid | retire);
 
-    // Next state of the walk, also used for the registered ready. It moves only while the
-    // gate is open, because the walk registers see no clock edge otherwise.
+    // Next state of the walk. It moves only while the gate is open, because the walk registers
+    // see no clock edge otherwise.
     always_comb begin
         state_d = state;
         if (start) begin
@@ -128,13 +161,41 @@ module frc_win_in #(
     assign wr_valid_d = pop | (wr_valid & ~retire);
     assign ring_used = accept_line_d - lines_released;
 
+    // Beats of the field that the walk has still to take, counted only over the last two lines
+    // of the last stripe. The port stops once the buffer holds all of them, so that no beat of
+    // the next field is taken before that field starts.
+    always_comb begin
+        beats_left = 7'd127;
+        if (stripe_last & (line == fld_height - 10'd1)) begin
+            beats_left = 7'(line_beats - beat);
+        end else if (stripe_last & (line == fld_height - 10'd2)) begin
+            beats_left = 7'(line_beats - beat) + 7'(line_beats);
+        end
+    end
+
+    assign buffer_room = {1'b0, held} + {2'd0, s_tready} < 3'd2 + {2'd0, pull};
+    assign field_room = (state != RUN) | (beats_left > {5'd0, held} + {6'd0, s_tready});
+    assign ready_d = (state_d == RUN) & buffer_room & field_room;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
+            held <= 2'd0;
+            write_index <= 1'b0;
+            read_index <= 1'b0;
+            room_q <= 1'b0;
             fld_pending <= 1'b0;
             capture_valid <= 1'b0;
         end else begin
-            ready_q <= (state_d == RUN) & (ring_used < 12'(SLOTS)) & (PREVIOUS | ~capture_valid_d | ~wr_valid_d);
+            ready_q <= ready_d;
+            held <= held + {1'b0, push} - {1'b0, pull};
+            if (push) begin
+                write_index <= ~write_index;
+            end
+            if (pull) begin
+                read_index <= ~read_index;
+            end
+            room_q <= (ring_used < 12'(SLOTS)) & (PREVIOUS | ~capture_valid_d | ~wr_valid_d);
             if (fld_start) begin
                 fld_pending <= 1'b1;
             end else if (start) begin
@@ -147,8 +208,8 @@ module frc_win_in #(
     // Capture register
     always_ff @(posedge clk) begin
         if (take) begin
-            capture_y <= {s_tdata[49:40], s_tdata[29:20], s_tdata[9:0]};
-            capture_c <= {s_tdata[59:50], s_tdata[39:30], s_tdata[19:10]};
+            capture_y <= {head_data[49:40], head_data[29:20], head_data[9:0]};
+            capture_c <= {head_data[59:50], head_data[39:30], head_data[19:10]};
             capture_addr <= PREVIOUS ? slot_base + {4'd0, beat[5:1]} : slot_base + {3'd0, beat};
             capture_pair <= PREVIOUS & (beat[0] ^ line[0]);
             capture_last <= beat_last;
@@ -251,6 +312,6 @@ module frc_win_in #(
         end
     end
 
-    assign busy = fld_pending | capture_valid | wr_valid | (state == PREP) | (state == LOAD);
+    assign busy = fld_pending | head_valid | capture_valid | wr_valid | (state == PREP) | (state == LOAD);
 
 endmodule
