@@ -24,3 +24,14 @@ prove = cd $(1) && $(EQUIV) --config job.yaml > run.log 2>&1
 
 # Versions, for tools/README.rst
 tool_versions = $(SYNTH) --version; $(PNR) --version; $(SIM) --version; $(EQUIV) --version
+
+# Simulator runs for the scripts in scripts/, which fill in the fields in braces and add plusargs.
+# NETLIST_OPTIONS go before the file list of a gate-level run, ACTIVITY_OPTIONS write SAIF of the nets
+# inside {scope} from {from_ps} (in ps) to the end of the run.
+export SIM_RUN := $(SIM) sim --threads 4 {options} -f {files} {tops} --seed {seed}
+export SIM_TOP := --top {top}
+export SIM_NETLIST_OPTIONS := -nospecify
+export SIM_ACTIVITY_OPTIONS := --activity {saif} --activity-scope {scope} --activity-from {from_ps}
+
+# An OpenROAD script on the layout's own databases, for the scripts in scripts/
+export PNR_RUN := $(PNR) -exit {script}
