@@ -1,4 +1,4 @@
-# Pileus-FRC: synthesis for both kits, the sky130 layout up to placement, and its checks
+# Pileus-FRC: synthesis for both kits, the sky130 layout, its views and its checks
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
@@ -35,10 +35,11 @@ define stamp
 endef
 
 .PHONY: all kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
-        picture check_floorplan check_floorplan_fault layout_fault equiv early early_ihp test_wrappers ci clean FORCE
+        cts cts_repair global_route route eco final timing_models gds views picture routed_picture \
+        check_floorplan check_floorplan_fault layout_fault equiv early early_ihp test_wrappers ci clean FORCE
 FORCE:
 
-all: timing picture check_floorplan equiv sta_ihp
+all: timing picture check_floorplan equiv sta_ihp views routed_picture
 
 # Run-time kit views
 
@@ -131,6 +132,66 @@ $(FLOW_DIR)/frc_placed.png: $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_placed.def PICTURE_PNG=$@ \
 		openroad -no_splash -threads 8 -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
 
+# Steps behind the clock trees: both corners, the constraints read again on the built trees
+
+LAYOUT_TREES := flow/corners.tcl flow/post_cts.tcl flow/slack_report.tcl tools/pnr_hook.tcl $(SDC)
+
+cts: $(FLOW_DIR)/7_cts.odb
+$(STAMPS)/cts.sha: FORCE $(FLOW_DIR)/6_placed.odb
+	$(call stamp,cts,flow/cts.tcl $(LAYOUT_TREES) $(FLOW_DIR)/6_placed.odb)
+$(FLOW_DIR)/7_cts.odb: $(STAMPS)/cts.sha
+	$(call layout_step,flow/cts.tcl,$(REPORTS)/7_cts.log)
+
+cts_repair: $(FLOW_DIR)/8_cts_repair.odb
+$(STAMPS)/cts_repair.sha: FORCE $(FLOW_DIR)/7_cts.odb
+	$(call stamp,cts_repair,flow/cts_repair.tcl $(LAYOUT_TREES) $(FLOW_DIR)/7_cts.odb)
+$(FLOW_DIR)/8_cts_repair.odb: $(STAMPS)/cts_repair.sha
+	$(call layout_step,flow/cts_repair.tcl,$(REPORTS)/8_cts_repair.log)
+
+global_route: $(FLOW_DIR)/9_global_route.odb
+$(STAMPS)/global_route.sha: FORCE $(FLOW_DIR)/8_cts_repair.odb
+	$(call stamp,global_route,flow/global_route.tcl $(LAYOUT_TREES) $(FLOW_DIR)/8_cts_repair.odb)
+$(FLOW_DIR)/9_global_route.odb: $(STAMPS)/global_route.sha
+	$(call layout_step,flow/global_route.tcl,$(REPORTS)/9_global_route.log)
+
+route: $(FLOW_DIR)/10_route.odb
+$(STAMPS)/route.sha: FORCE $(FLOW_DIR)/9_global_route.odb
+	$(call stamp,route,flow/detail_route.tcl $(LAYOUT_TREES) $(FLOW_DIR)/9_global_route.odb)
+$(FLOW_DIR)/10_route.odb: $(STAMPS)/route.sha
+	$(call layout_step,flow/detail_route.tcl,$(REPORTS)/10_route.log)
+
+eco: $(FLOW_DIR)/11_eco.odb
+$(STAMPS)/eco.sha: FORCE $(FLOW_DIR)/10_route.odb
+	$(call stamp,eco,flow/eco.tcl flow/extract.tcl $(LAYOUT_TREES) $(FLOW_DIR)/10_route.odb)
+$(FLOW_DIR)/11_eco.odb: $(STAMPS)/eco.sha
+	$(call layout_step,flow/eco.tcl,$(REPORTS)/11_eco.log)
+
+# Hand-off views: DEF, netlists, parasitics by corner, abstract, timing views, GDS
+
+FINAL := $(FLOW_DIR)/final
+final: $(FINAL)/frc.def
+$(STAMPS)/final.sha: FORCE $(FLOW_DIR)/11_eco.odb
+	$(call stamp,final,flow/final.tcl flow/extract.tcl $(LAYOUT_TREES) $(FLOW_DIR)/11_eco.odb)
+$(FINAL)/frc.def: $(STAMPS)/final.sha
+	mkdir -p $(FINAL)
+	$(call layout_step,flow/final.tcl,$(REPORTS)/12_final.log)
+
+TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+timing_models: $(foreach corner,$(TIMING_CORNERS),$(FINAL)/frc_$(corner).lib)
+$(FINAL)/frc_%.lib: $(FINAL)/frc.def flow/timing_model.tcl
+	FLOW_CORNER=$* $(call layout_step,flow/timing_model.tcl,$(REPORTS)/timing_model_$*.log)
+
+gds: $(FINAL)/frc.gds
+$(FINAL)/frc.gds: $(FINAL)/frc.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(FINAL)/frc.def $@ > $(REPORTS)/gds.log 2>&1
+
+views: final timing_models gds
+
+routed_picture: $(FINAL)/frc_routed.png
+$(FINAL)/frc_routed.png: $(FINAL)/frc.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/frc.def PICTURE_PNG=$@ \
+		openroad -no_splash -threads 8 -exit flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1
+
 # Floorplan and scan targets, and a run on a damaged copy that must fail
 
 check_floorplan: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py
@@ -196,3 +257,116 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------------------------------------
+# Verification checks beyond sign-off, described in Pileus-FRC verification checks. Each check_* has a *_fault
+# twin that plants a fault in a generated copy and passes only when the check refuses it.
+
+CHECKS := $(BUILD)/checks
+CHECK_NETLIST ?= $(FLOW_DIR)/6_placed.v
+CHECK_DB ?= $(FLOW_DIR)/6_placed.odb
+CHECK_POWER_SPEF ?=
+CHECK_TIMING_SPEF ?=
+CHECK_STAGE ?= 7_cts
+CHECK_CHAINS ?= $(REPORTS)/scan_chains.txt
+CHECK_BENCH ?= tests/tb/frc_tb.f
+spef_option = $(if $(1),--spef $(1))
+
+.PHONY: checks check_faults check_xstates check_xstates_fault check_streams check_streams_fault check_scan \
+        check_scan_fault check_power check_power_fault check_port_clocks check_port_clocks_fault check_field \
+        check_field_fault
+
+checks: check_xstates check_streams check_scan check_power check_port_clocks check_field
+check_faults: check_xstates_fault check_streams_fault check_scan_fault check_power_fault check_port_clocks_fault \
+              check_field_fault
+
+# Four-state reset check on the RTL
+
+check_xstates:
+	python3 scripts/check_xstates.py --out $(CHECKS)/xstates
+
+check_xstates_fault:
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_xstates.py --out $(CHECKS)/xstates_fault --drop-reset rtl/frc_regs.sv:s_axil_bvalid \
+		| tee $(CHECKS)/xstates_fault.txt; then \
+		echo "the reset check passed an output register without reset"; exit 1; \
+	fi
+	grep -q "bvalid x" $(CHECKS)/xstates_fault.txt
+	echo "the reset check refused s_axil_bvalid without reset, as it must"
+
+# Workload output stream on the sky130 netlist against the IHP reference
+
+check_streams: $(IHP_DIR)/frc.v
+	python3 scripts/check_streams.py --sky130 $(CHECK_NETLIST) --ihp $(IHP_DIR)/frc.v --bench $(CHECK_BENCH) \
+		--out $(CHECKS)/streams
+
+check_streams_fault: $(IHP_DIR)/frc.v
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_streams.py --sky130 $(CHECK_NETLIST) --ihp $(IHP_DIR)/frc.v --bench $(CHECK_BENCH) \
+		--out $(CHECKS)/streams_fault --invert-output 5 | tee $(CHECKS)/streams_fault.txt; then \
+		echo "the stream comparison passed a netlist with an inverted output bit"; exit 1; \
+	fi
+	grep -q "^FAIL  beat [0-9]* differs" $(CHECKS)/streams_fault.txt
+	echo "the stream comparison refused the inverted output bit, as it must"
+
+# Scan shift through every chain of the stitched netlist
+
+check_scan:
+	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECKS)/scan
+
+check_scan_fault:
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECKS)/scan_fault \
+		--cut-scan 3000 | tee $(CHECKS)/scan_fault.txt; then \
+		echo "the scan check passed a netlist with a cut chain"; exit 1; \
+	fi
+	grep -q "^FAIL  chain [0-7]: .* bits wrong" $(CHECKS)/scan_fault.txt
+	echo "the scan check refused the cut chain, as it must"
+
+# Idle and active power of the workload, and the flops behind clock gates. CHECK_DB is the database that
+# CHECK_NETLIST was written from, CHECK_POWER_SPEF its routed parasitics at tt_025C_1v80 (placement
+# estimates without it).
+
+check_power:
+	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --db $(CHECK_DB) $(call spef_option,$(CHECK_POWER_SPEF)) \
+		--bench $(CHECK_BENCH) --out $(CHECKS)/power
+
+check_power_fault:
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --db $(CHECK_DB) $(call spef_option,$(CHECK_POWER_SPEF)) \
+		--bench $(CHECK_BENCH) --out $(CHECKS)/power_fault --bypass-root-gates | tee $(CHECKS)/power_fault.txt; then \
+		echo "the power check passed a netlist without root clock gates"; exit 1; \
+	fi
+	grep -q "idle power is" $(CHECKS)/power_fault.txt
+	grep -q "behind clock gates, below" $(CHECKS)/power_fault.txt
+	echo "the power check refused the netlist without root clock gates, as it must"
+
+# Insertion delay and skew at the port registers of a layout stage with clock trees, CHECK_TIMING_SPEF
+# its routed parasitics at ss_100C_1v60
+
+check_port_clocks:
+	python3 scripts/check_port_clocks.py $(CHECK_STAGE) $(call spef_option,$(CHECK_TIMING_SPEF)) \
+		--out $(CHECKS)/port_clocks
+
+check_port_clocks_fault:
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_port_clocks.py $(CHECK_STAGE) $(call spef_option,$(CHECK_TIMING_SPEF)) \
+		--out $(CHECKS)/port_clocks_fault --delay-cells 2 | tee $(CHECKS)/port_clocks_fault.txt; then \
+		echo "the port clock check passed a port register behind two delay cells"; exit 1; \
+	fi
+	grep -q "^clk .* FAIL$$" $(CHECKS)/port_clocks_fault.txt
+	echo "the port clock check refused the delayed port register, as it must"
+
+# A whole 1080i field through the RTL, in the testbench's own Verilator build
+
+check_field:
+	python3 scripts/check_field.py --out $(CHECKS)/field
+
+check_field_fault:
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_field.py --out $(CHECKS)/field_fault --corrupt-last-beat \
+		| tee $(CHECKS)/field_fault.txt; then \
+		echo "the field check passed a case with a wrong last beat"; exit 1; \
+	fi
+	grep -q "^run: BENCH FAIL .*output beat 1036799 " $(CHECKS)/field_fault.txt
+	echo "the field check refused the wrong last beat, as it must"

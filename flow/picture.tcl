@@ -12,4 +12,8 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/met4" visible true
 gui::set_display_controls "Layers/met5" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 1.2 $::env(PICTURE_PNG)
+set resolution 1.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)

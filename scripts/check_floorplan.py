@@ -265,7 +265,7 @@ def main():
                  f"utilization {100 * utilization:.1f} % of the free core by synthesized area with scan (target {100 * UTILIZATION:.0f} %)")
     script = open(args.floorplan_script).read()
     setting = re.search(r"set utilization ([\d.]+)", script)
-    report.check(setting is not None and abs(float(setting.group(1)) - UTILIZATION) < 1e-9, "floorplan script sizes the core for 46 %")
+    report.check(setting is not None and abs(float(setting.group(1)) - UTILIZATION) < 1e-9, "floorplan script sizes the core for 38 %")
 
     # Macros: tiers, orientation, mirrored neighbours, inside the core
     report.check(len(macros) == 10, f"{len(macros)} SRAM macros")

@@ -7,9 +7,11 @@ design = "designs/frc.json"
 # reset-state synchronizers between the domains (u_sync_ctl_alive, u_sync_core_alive) are timed paths too.
 related_clocks = [["clk", "ctl_clk"]]
 
+# The routed views of 'make views'. Sign-off writes its own final netlist and extracts its own parasitics.
 [files]
 synth = "build/synth/sky130/frc.v"
-def = "build/flow/6_placed.def"
+def = "build/flow/final/frc.def"
+gds = "build/flow/final/frc.gds"
 
 [[mode]]
 name = "func"
@@ -45,3 +47,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops, their chains and the clock gates' test enables are inserted after the floorplan, with scan_en low in functional use."
+
+# Ports that the interface leaves without function
+[[allow]]
+what = "constant_output"
+names = ["m_out_tdata[20]", "m_out_tdata[21]", "m_out_tdata[22]", "m_out_tdata[23]", "m_out_tdata[24]", "m_out_tdata[25]",
+         "m_out_tdata[26]", "m_out_tdata[27]", "m_out_tdata[28]", "m_out_tdata[29]", "m_out_tdata[30]", "m_out_tdata[31]",
+         "s_axil_bresp", "s_axil_rresp"]
+reason = "The output beat carries zeros above bit 19, and both responses are always OKAY (Pileus-FRC specification, Output stream; Pileus-FRC interface, Ports)."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb",
+         "s_cur_tdata[60]", "s_cur_tdata[61]", "s_cur_tdata[62]", "s_cur_tdata[63]", "s_cur_tlast",
+         "s_prv_tdata[60]", "s_prv_tdata[61]", "s_prv_tdata[62]", "s_prv_tdata[63]", "s_prv_tlast"]
+reason = "Register addresses are word addresses and every write is a full word, window beats ignore bits 63 to 60, and the block counts beats from the geometry instead of reading tlast (Pileus-FRC specification, Window streams; Pileus-FRC interface, Ports)."

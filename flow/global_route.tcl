@@ -1,0 +1,32 @@
+# Global route on met1 to met4, antenna repair on the routes, and timing on their estimated parasitics
+
+set read_lef_views 0
+source flow/corners.tcl
+source flow/slack_report.tcl
+read_db $::env(FLOW_RESULTS)/8_cts_repair.odb
+source flow/post_cts.tcl
+set reports $::env(FLOW_REPORTS)
+
+# The channels between the SRAM tiers can't carry all the wires yet (see the run records), so the route
+# is accepted with its overflow and the congestion report is kept for the next floorplan.
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+slack_report 9_global_route
+
+# Antennas, with a margin below the ratios for what detailed routing adds
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_antennas -report_file $reports/9_global_route_antennas.txt
+
+# Repair on the estimates of the routes
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+check_placement -report_file_name $reports/placement_faults.txt
+global_connect
+estimate_parasitics -global_routing
+slack_report 9_global_route_repaired
+
+write_db $::env(FLOW_RESULTS)/9_global_route.odb

@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one layout run, newest last. Standard-cell area is the movable
+cell area (taps and fill aside) at the run's last legalization. Timing
+figures are on placement
+estimates up to the trees, on global-route estimates at global route, and on
+the kit's calibre extraction after detailed routing. Setup is at
+``ss_100C_1v60`` and hold at ``ff_n40C_1v95``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - ``clk`` WNS, TNS
+     - hold WNS
+     - overflow (gcell edges short)
+     - router DRC
+     - standard-cell area
+   * - placed trial, 46% (0653a7c)
+     - placement, ideal clocks
+     - -0.517 ns, -3.64 ns
+     - -0.259 ns
+     -
+     -
+     - 452,190 um2
+   * - placed after the path fixes, 46% (d2bc297)
+     - placement, ideal clocks
+     - +0.559 ns, 0
+     - -0.241 ns
+     -
+     -
+     -
+   * - clock trees and the first global route, 46% (0653a7c)
+     - global route
+     - -0.678 ns, -6.39 ns
+     - +0.126 ns
+     - 9,479 (9,124)
+     -
+     - 490,352 um2
+   * - outline trials at global route (0653a7c)
+     - global route
+     - see the record
+     -
+     - 580 to 7,905
+     -
+     -
+   * - first routed layout, 38% (d2bc297)
+     - detailed route, views, sign-off
+     - -0.176 ns, -0.176 ns (sign-off)
+     - -0.355 ns (sign-off)
+     - 5,674 (9,574)
+     - 13,750 (router), 4,024 (KLayout)
+     - 502,752 um2
+
+The figures behind each row, the causes found and the fixes taken are in the
+run records: Placed trial, Placed at ss after the path fixes, Clock trees and
+the first global route, Outline trials at global route, and First routed
+layout. The routed layout is shown below (met4, met5 and the cells).
+
+.. image:: frc_routed.png
+   :width: 640
