@@ -1,0 +1,404 @@
+Pileus-FRC verification checks
+==============================
+
+Pileus-FRC is verified in the first place by its top-level testbench, whose
+ten runs compare every output beat with the reference model, and by the
+sign-off command, which repeats the bench on the netlists and judges the
+layout. A few properties of the block fall between the two. The bench starts
+every run with the resets and never looks at an output while it is unknown,
+it checks one kit at a time, and its fields are far smaller than the 1080i
+field the block is built for. Nobody measures the idle power that the clock
+gates are there to save, and the scan chains are stitched and counted but
+never shifted. The checks below cover these, and the skew at the port
+registers against the port budgets. Each one is a make target, and each has a
+twin target that plants a fault in a generated copy of its input and passes
+only when the check refuses it.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 28 24
+
+   * - target
+     - what it runs
+     - passes when
+     - planted fault
+   * - ``check_xstates``
+     - A small harness on the sky130 RTL in the simulator, four states, from
+       an all-X start through both resets
+     - No control output is unknown at any edge of its clock from the
+       synchronized release on
+     - ``s_axil_bvalid`` without its reset
+   * - ``check_streams``
+     - The ``workload`` run on the sky130 netlist and on the IHP reference
+       netlist, gate level with the kits' cell and SRAM models
+     - Both runs pass and their output streams are bit-identical, beat for
+       beat
+     - ``m_out_tdata[5]`` inverted in the sky130 netlist
+   * - ``check_scan``
+     - A shift of random bits through all eight chains of the stitched
+       netlist, both clocks at 40 ns, ``scan_en`` and ``test_mode`` high
+     - Every chain returns its bits at ``scan_out`` exactly its length later
+     - the scan input of one flop tied low
+   * - ``check_power``
+     - The ``workload`` run on the sky130 netlist with activity in two
+       windows, and power of each window on the layout database
+     - Idle standard-cell power is at most 15% of active, and at least 90% of
+       the flops are behind a clock gate
+     - the five root clock gates replaced by clock buffers
+   * - ``check_port_clocks``
+     - Timing of a layout stage with its clock trees
+     - The skew of each clock at its port registers is within the limit
+       derived below
+     - two delay cells before the clock pin of one port register
+   * - ``check_field``
+     - Run ``hd1080i`` of the testbench in Verilator on the RTL, one whole
+       1920 x 540 field
+     - Every beat of the field matches the model and the field takes at most
+       1,250,000 cycles
+     - the field's last expected beat changed
+
+The fault target of each check carries its name with ``_fault`` added, such
+as ``check_scan_fault``. ``make checks`` runs all six checks and
+``make check_faults`` all six fault targets.
+Each check works in its own folder under ``build/checks`` and writes its
+logs there. A check that cannot run (a missing netlist, a bench that prints
+no verdict or none of the lines a check reads) fails.
+
+Inputs
+~~~~~~
+
+The checks take their netlist and layout from make variables, so that the
+same targets serve the placed layout now and the routed one later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - used by
+   * - ``CHECK_NETLIST``
+     - the placed netlist, ``build/flow/6_placed.v``
+     - streams, scan, power
+   * - ``CHECK_DB``
+     - the database of that netlist, ``build/flow/6_placed.odb``
+     - power
+   * - ``CHECK_POWER_SPEF``
+     - none, so wires are estimated from placement
+     - power (give the ``tt_025C_1v80`` parasitics)
+   * - ``CHECK_STAGE``
+     - ``7_cts``, read from ``build/flow/7_cts.odb``
+     - port clocks
+   * - ``CHECK_TIMING_SPEF``
+     - none, so wires are estimated from placement
+     - port clocks (give the ``ss_100C_1v60`` parasitics)
+   * - ``CHECK_CHAINS``
+     - the chain report of the scan stitch
+     - scan
+   * - ``CHECK_BENCH``
+     - the testbench's own file list
+     - streams, power
+
+For the routed layout, for example::
+
+    make check_streams check_scan CHECK_NETLIST=build/flow/final/frc.v
+    make check_power CHECK_NETLIST=build/flow/final/frc.v CHECK_DB=build/flow/final/frc.odb \
+        CHECK_POWER_SPEF=build/flow/final/frc_tt_025C_1v80.spef
+    make check_port_clocks CHECK_STAGE=final/frc CHECK_TIMING_SPEF=build/flow/final/frc_ss_100C_1v60.spef
+
+The simulator's command line and options come from the tool notes in
+``tools/``, like every other command of a design tool.
+
+Reset state
+-----------
+
+The harness holds every input of ``frc`` low, the sinks' readies
+(``m_out_tready``, ``bready``, ``rready``) included. A valid or response that
+only a handshake would clear must then be cleared by the reset itself. The
+simulation starts with every register and memory unknown, runs three clock
+cycles, holds both resets low for six ``ctl_clk`` cycles and releases them
+together. From the third edge after the release, where the synchronized
+release has acted, every edge of each domain checks its control outputs for
+200 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - outputs checked
+   * - ``clk``
+     - ``mv_ready``, ``s_cur_tready``, ``s_prv_tready``, ``m_out_tvalid``,
+       ``m_out_tlast``, ``m_out_tuser``, ``scan_out[7:1]``
+   * - ``ctl_clk``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_bresp``, ``s_axil_arready``, ``s_axil_rvalid``,
+       ``s_axil_rresp``, ``scan_out[0]``
+
+Note that RTL simulation takes the else branch of an ``if`` on an unknown
+condition, so a register that is loaded from an unknown condition can look
+known here and still start unknown in silicon. The check is therefore aimed
+at registers that hold their value, which is how a lost reset shows. The
+planted fault is of that kind. Without its reset, ``s_axil_bvalid`` holds its
+unknown start because ``bready`` stays low.
+
+Stream comparison
+-----------------
+
+The testbench prints each output beat as ``STREAM <index> <tuser> <tlast>
+<data>`` when it is given ``+print_stream``. The check runs ``+test=workload``
+on both netlists, reads these lines and compares them in order. The indices
+must run from 0 without a gap, both runs must end in ``BENCH PASS``, and the
+number of beats must agree. The sky130 run uses the cell models with
+``FUNCTIONAL`` and an empty ``UNIT_DELAY``, the IHP run the kit's cell models,
+and both use the kits' SRAM models, with specify blocks off.
+
+Scan shift
+----------
+
+Chain 0 runs on ``ctl_clk`` and chains 1 to 7 on ``clk``, both at 40 ns with
+``ctl_clk`` 0.3 ns behind, as the shift mode of the constraints has it. Both
+resets are held inactive, so the test-mode bypass hands the flops the reset
+pins. At each falling edge the harness samples ``scan_out`` and then puts the
+next bit of a seeded random pattern on ``scan_in``. A bit that goes in before
+rising edge ``k`` must appear at sample ``k + L`` of a chain of ``L`` flops,
+with ``L`` taken from the stitch's chain report. The shift runs for twice the
+longest chain plus 64 cycles, so every chain is filled with known bits and
+then compared over more than its own length. A chain one flop longer or
+shorter than its report fails on about half of the compared bits.
+
+Idle power and clock gating
+---------------------------
+
+The testbench prints the windows as the figures ``active_start_ns`` and
+``active_end_ns`` inside field 0, and ``idle_start_ns`` and ``idle_end_ns``
+inside the dropped field between fields 0 and 1. The check first runs the
+workload once to read them. It then runs the workload twice more, once for
+each window, with the simulator writing the activity of every net of the
+netlist from the window's start, and with a second top module,
+``frc_power_window``, which ends the run at the window's end. The bench itself
+is not changed for this.
+
+The simulator writes net activity at the top of the flat netlist, but the
+timer's SAIF reader takes activity on instance pins. The check therefore
+rewrites the file with each net's activity on every cell pin of the net,
+using the netlist that the database was written from. At least 95% of the
+pins must get activity, or the netlist and the database do not belong
+together.
+
+Power is computed on the layout database with the ``tt_025C_1v80`` cell
+library and the functional constraints. Wires come from placement estimates
+or from the routed parasitics at the same corner. Standard-cell power is the
+total less the macros, because the SRAM models have typical views only and
+their read energy is not the clock gates' business.
+
+The gated share counts every flop whose clock pin is reached from a clock-gate
+cell's ``GCLK`` through buffers and inverters only. A flop counts under the
+root gates (``u_cg_*``) when one of them is on its path, otherwise under the
+gates that synthesis inferred, and otherwise as ungated.
+
+Skew at the port registers
+--------------------------
+
+The port budgets of the constraints count from the mean clock arrival at the
+registers. A register whose clock comes ``d`` early or late against that mean
+takes ``d`` from its port's share of the cycle. The tightest inside budget of
+each clock sets the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ports
+     - outside delay
+     - inside budget
+   * - ``clk`` (13.333 ns)
+     - windows, in and ready
+     - 6.0 ns
+     - 7.333 ns
+   * - ``clk``
+     - vector link
+     - 5.3 ns
+     - 8.033 ns
+   * - ``clk``
+     - output stream
+     - 6.7 ns
+     - 6.633 ns
+   * - ``ctl_clk`` (26.666 ns)
+     - AXI4-Lite
+     - 13.3 ns
+     - 13.366 ns
+
+We allow the spread (latest less earliest arrival) at a clock's port registers
+5% of its tightest inside budget, which is 0.332 ns for ``clk`` and 0.668 ns
+for ``ctl_clk``. The ``clk`` figure is about the setup uncertainty of 0.4 ns
+that every path already gives up, so the worst port path loses at most that
+much again. The script finds the port registers as the endpoints of timed
+paths from the inputs and the startpoints of paths to the outputs, clock gates
+aside, since their latches sit at the root by design and have the gating check
+of their own. It reports the insertion delay of each clock, from its port to
+the register clock pins, as least, mean and greatest, and the gap between the
+mean insertion delays of the two clocks. The gap is reported only, because the
+flow balances the two trees over all registers, where the paths between the
+domains are. On a stage without trees the clocks are propagated through the
+bare nets, so the check fails there.
+
+Whole field
+-----------
+
+The model writes the case ``hd1080i`` (1920 x 540 at ``n = 12``, two fields)
+into ``build/cases`` when the case is missing or older than the model. The
+check builds the testbench with the testbench's own build script, so the
+Verilator options are those of the sign-off runs, and runs ``+test=hd1080i``
+with ``+cases=build/cases``. It passes when the run ends in ``BENCH PASS``,
+the bench reports 1,036,800 output beats checked (the whole field), and the
+figure ``field_cycles`` is at most 1,250,000.
+
+Results
+-------
+
+Each row names its input. The RTL is that of commit d2bc297 (the path
+fixes). The placed rows are the placed run after the path fixes, taken with
+the targets' defaults, and the routed rows are the first routed layout, taken
+with the variables of the example in the inputs section. The testbench's window
+figures, stream lines and ``hd1080i`` run came from a development copy of the
+testbench that printed them, with the active window from the 1,000th beat of
+field 0 to its 1,000th-last and the idle window 200 to 2,900 cycles after
+field 0. Times are wall-clock times with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 40 10 10
+
+   * - check
+     - input
+     - figure
+     - result
+     - time
+   * - reset state
+     - RTL
+     - ``m_out_tlast`` and ``m_out_tuser`` unknown at all 201 checked
+       ``clk`` edges, every ``ctl_clk`` output known
+     - fails
+     - 1 s
+   * - stream comparison
+     - placed netlist
+     - 67,584 beats identical
+     - passes
+     - 14 s
+   * - stream comparison
+     - routed netlist
+     - 67,584 beats identical
+     - passes
+     - 17 s
+   * - scan shift
+     - placed netlist
+     - 8 chains, 7,173 flops (133 and 1,005 to 1,006 a chain), 2,076 cycles
+     - passes
+     - 2 s
+   * - scan shift
+     - routed netlist
+     - as placed
+     - passes
+     - 2 s
+   * - power
+     - placed, estimated wires
+     - active 48.98 mW, idle 1.80 mW (3.7%), macros 37.78 mW active
+     - passes
+     - 179 s
+   * - power
+     - routed, tt parasitics
+     - active 68.43 mW (clock 18.89), idle 3.98 mW (5.8%)
+     - passes
+     - 199 s
+   * - flops behind clock gates
+     - placed and routed netlists
+     - 92.6% (6,579 under root gates, 63 under inferred gates alone, 531
+       ungated of 7,173)
+     - passes
+     - with power
+   * - port clocks
+     - ``7_cts``, estimated wires
+     - ``clk`` 4.130 to 4.184 ns, skew 0.055 ns; ``ctl_clk`` 3.763 to 3.782
+       ns, skew 0.019 ns
+     - passes
+     - 2 s
+   * - port clocks
+     - ``10_route``, estimated wires
+     - skew 0.075 ns (``clk``) and 0.064 ns (``ctl_clk``)
+     - passes
+     - 2 s
+   * - port clocks
+     - routed, ss parasitics
+     - ``clk`` 4.253 to 4.787 ns, skew 0.535 ns, latest
+       ``u_out.read_pointer[1]``; ``ctl_clk`` skew 0.302 ns
+     - fails
+     - 3 s
+   * - whole field
+     - RTL
+     - 1,036,800 beats checked, 1,065,368 cycles (1.028 a pixel)
+     - passes
+     - 91 s
+
+The reset check finds the stream register of the output FIFO, which loads
+``m_out_tlast`` and ``m_out_tuser`` with the pixel and has no reset. Both
+stay unknown from reset to the first output beat. A copy of the RTL that
+resets the two with ``m_out_tvalid`` passes the check (201 ``clk`` and 99
+``ctl_clk`` edges). The gated share has fallen from 97.0% in the first
+synthesis to 92.6% after the path fixes, with 531 flops on the ungated clock.
+The routed port clocks fail on the extracted clock wires. On placement
+estimates the same trees give 0.075 ns. The testbench's own window figures,
+once they were in, put the active window over all of field 0 and the idle
+window over the gap after it, and the placed layout then gave 48.61 mW and
+1.80 mW, the same 3.7%.
+
+Every fault target was run, on the placed layout where it takes one (``7_cts``
+for the port clocks), and each check refused its fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault target
+     - what the check reported
+     - time
+   * - ``check_xstates_fault``
+     - ``s_axil_bvalid`` unknown at all 100 checked ``ctl_clk`` edges
+     - 1 s
+   * - ``check_streams_fault``
+     - beat 0 differs (luma 680 against 648), and the sky130 run fails
+     - 9 s
+   * - ``check_scan_fault``
+     - chain 5 wrong in 532 of 1,070 bits, from the first compared bit
+     - 2 s
+   * - ``check_power_fault``
+     - idle power 56.5% of active, 1.6% of flops gated
+     - 209 s
+   * - ``check_port_clocks_fault``
+     - ``clk`` skew 1.710 ns
+     - 2 s
+   * - ``check_field_fault``
+     - the bench stops at beat 1,036,799
+     - 46 s
+
+Sign-off's own checks
+---------------------
+
+These checks neither repeat nor stand in for the sign-off command's. Its
+``gatesim`` check runs every bench run on the synthesized and the final
+netlist from random starts, but compares each with the model alone and never
+one kit with the other. Its ``power`` check gives the power of the final
+netlist on a workload, without the idle window or the gated share. Its
+``clocks`` check holds the port registers near the mean arrival by a bar of
+its own (500 ps from the mean in a design with macros), where the limit here
+comes from the port budgets and is tighter.
+
+The command had passed its early checks (lock, placement, constraints,
+exceptions) on the placed layout of both kits. Its whole run on the first
+routed layout
+passed ``bench``, ``coverage``, ``gatesim``, ``equiv``, ``rtl``, ``power``,
+``ir`` and the constraint checks. It failed ``mutants`` (23 of 30 caught),
+``structure`` (constant and unread ports not yet listed), ``routing``,
+``antenna``, ``drc``, ``lvs``, ``slack`` (setup -0.176 ns at ss, output hold
+-0.197 ns at tt), ``clocks`` (clock-pin slew of 337 ps at tt against 150) and
+``electrical``, and could not compare its record, which has no row yet.
