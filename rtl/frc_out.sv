@@ -76,11 +76,20 @@ module frc_out (
         end
     end
 
+    // The sideband bits are control outputs, so they take a reset value even though the pixel does not.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_out_tuser <= 1'b0;
+            m_out_tlast <= 1'b0;
+        end else if (pop) begin
+            m_out_tuser <= head[20];
+            m_out_tlast <= head[21];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (pop) begin
             pixel <= head[19:0];
-            m_out_tuser <= head[20];
-            m_out_tlast <= head[21];
         end
     end
 
