@@ -10,6 +10,7 @@ set reports $::env(FLOW_REPORTS)
 # The channels between the SRAM tiers can't carry all the wires yet (see the run records), so the route
 # is accepted with its overflow and the congestion report is kept for the next floorplan.
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+write_guides $reports/9_global_route.guide
 estimate_parasitics -global_routing
 slack_report 9_global_route
 

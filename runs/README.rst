@@ -53,11 +53,41 @@ the kit's calibre extraction after detailed routing. Setup is at
      - 5,674 (9,574)
      - 13,750 (router), 4,024 (KLayout)
      - 502,752 um2
+   * - reference for the routing attempts, 46% (bac3810)
+     - global route
+     - -0.011 ns, -0.011 ns
+     - +0.152 ns
+     - 7,886 (7,613), after repair 5,767 (7,380)
+     -
+     - 497,690 um2
+   * - no buffering in global placement, 46% (bac3810)
+     - global route
+     - -0.008 ns, -0.008 ns
+     - +0.151 ns
+     - 9,740 (9,530)
+     -
+     -
+   * - channels sized by their logic, 46% (bac3810)
+     - global route
+     - -0.713 ns, -8.04 ns
+     - +0.150 ns
+     - 8,301 (8,005)
+     -
+     -
+   * - density held at 0.70 in placement, 46% (bac3810)
+     - global route
+     - -0.308 ns, -2.41 ns
+     - +0.115 ns
+     - 13,755 (13,075)
+     -
+     -
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
-the first global route, Outline trials at global route, and First routed
-layout. The routed layout is shown below (met4, met5 and the cells).
+the first global route, Outline trials at global route, First routed layout,
+and the three attempts at 46% (``route_46_buffering``, ``route_46_channels``
+and ``route_46_density``). The overflow of the attempts is that of the first
+route, and the last of them says why 46% still does not route. The routed layout is shown below (met4, met5 and the cells).
 
 .. image:: frc_routed.png
    :width: 640
