@@ -65,6 +65,7 @@
       "+test=early_header_idle",
       "+test=stripe_edges",
       "+test=odd_width",
+      "+test=stripe_caches",
       "+test=random_stalls"
     ]
   },

@@ -190,6 +190,20 @@ def clamp_vectors(rng, width, height, phase):
     return vectors
 
 
+def reach_vectors(width, height, phase):
+    """Vectors at the vertical clamps, down in the top block row and up in the others, with
+    horizontal shifts of about 7.5 pixels in opposite directions.
+
+    At a height of 16 and parity 0 the last pixels of a stripe and the first pixels of the next
+    then read previous-field line 7 at the same beats, so a line cache that keeps its entries
+    across the stripe edge gives wrong pixels.
+    """
+    columns, rows = model.grid(width, height)
+    shift = round(7680 / phase)
+    return [[(shift, 32767) if r == 0 else (-shift, -32768) for r in range(rows)]
+            for _ in range(columns)]
+
+
 def max_shift_step(case, field):
     """Largest change of q between neighbouring pixels of a stripe line."""
     columns, rows = model.grid(case.width, case.height)
@@ -258,7 +272,7 @@ def case_out_backpressure():
 
 def case_clamps():
     rng = random.Random(1005)
-    width, height, n = 96, 32, 4
+    width, height, n = 96, 30, 4
     settings = [(255, 0, 0), (255, 1, 0), (128, 1, 0)]
     pictures = [random_picture(rng, width, height, extremes=True) for _ in range(4)]
     fields = build_fields(width, height, settings,
@@ -289,7 +303,17 @@ def case_stripe_edges():
 
 
 def case_odd_width():
-    return random_case(1009, 202, 24, 12, [(72, 0, 0), (236, 1, 0)])
+    return random_case(1009, 202, 25, 12, [(72, 0, 0), (236, 1, 0)])
+
+
+def case_stripe_caches():
+    rng = random.Random(1011)
+    width, height, n = 76, 16, 2
+    settings = [(240, 0, 0), (200, 1, 0)]
+    pictures = [random_picture(rng, width, height) for _ in range(3)]
+    fields = build_fields(width, height, settings,
+                          lambda k, phase: reach_vectors(width, height, phase), pictures)
+    return Case(width, height, n, [smooth_table()], fields)
 
 
 def case_random_stalls():
@@ -320,6 +344,7 @@ CASES = {
     "stripe_edges": case_stripe_edges,
     "odd_width": case_odd_width,
     "random_stalls": case_random_stalls,
+    "stripe_caches": case_stripe_caches,
     "workload": case_workload,
 }
 

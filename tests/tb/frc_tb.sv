@@ -13,6 +13,21 @@ module frc_tb;
     localparam int OUT_DEPTH = 131072;
     localparam int QUIET_LIMIT = 8000;
 
+    // Intake gate: once the block has been idle for GATE_CLOSE_CYCLES, mv_ready must be low, and
+    // a header offered to the idle block may wait at most HEADER_WAIT_CYCLES cycles with it low.
+    localparam int GATE_CLOSE_CYCLES = 8;
+    localparam int HEADER_WAIT_CYCLES = 2;
+
+    // A field starts only after the one before has put its last pixel into the output FIFO, so
+    // at most 16 of its pixels (FIFO) and one more (output register) can follow a beat of the next.
+    localparam int PIXELS_INSIDE = 17;
+
+    // Workload: idle spell between the fields, its start that is left out of the idle window, and
+    // the pixels of field 1 that are checked
+    localparam int WORKLOAD_IDLE = 3000;
+    localparam int IDLE_SETTLE = 50;
+    localparam int WORKLOAD_TAIL = 1500;
+
     // Tasks change the AXI inputs 1 ns after the edge. Driven at the edge from
     // a task, they race the design's flops in Verilator.
     localparam real INPUT_DELAY_NS = 1.0;
@@ -339,6 +354,29 @@ module frc_tb;
     int fields_begun = 0;
     int fields_done = 0;
     int busy_cycles = 0;
+    realtime field_begin_ns [MAX_FIELDS];
+    realtime field_end_ns [MAX_FIELDS];
+
+    bit early_beat_checks = 1'b1;
+
+    function automatic int field_of(input int index, input int starts [MAX_FIELDS + 1]);
+        int field;
+        field = 0;
+        while (field < field_count - 1 && index >= starts[field + 1]) begin
+            field++;
+        end
+        return field;
+    endfunction
+
+    // A vector or window beat of field k (k > 0) may move only once field k - 1 has ended.
+    task automatic check_early_beat(input string stream, input int index, input int starts [MAX_FIELDS + 1]);
+        int field;
+        field = field_of(index, starts);
+        if (field > 0 && out_position < out_start[field] - PIXELS_INSIDE) begin
+            fail($sformatf("%s beat %0d of field %0d moves with %0d pixels of field %0d still to come",
+                           stream, index, field, out_start[field] - out_position, field - 1));
+        end
+    endtask
 
     // A field is in progress from the clock edge at which its first input beat
     // moves (header, or the first beat of either window stream) to the edge at
@@ -348,10 +386,23 @@ module frc_tb;
         logic [33:0] beat;
         logic [33:0] expected;
 
+        if (checks_on && early_beat_checks) begin
+            if (mv_valid && mv_ready === 1'b1 && !mv_header) begin
+                check_early_beat("vector", u_mv.offered, mv_start);
+            end
+            if (s_cur_tvalid && s_cur_tready === 1'b1) begin
+                check_early_beat("s_cur", u_cur.offered, cur_start);
+            end
+            if (s_prv_tvalid && s_prv_tready === 1'b1) begin
+                check_early_beat("s_prv", u_prv.offered, prv_start);
+            end
+        end
+
         if (fields_begun < field_count &&
             ((mv_valid && mv_ready === 1'b1 && u_mv.offered == mv_start[fields_begun]) ||
              (s_cur_tvalid && s_cur_tready === 1'b1 && u_cur.offered == cur_start[fields_begun]) ||
              (s_prv_tvalid && s_prv_tready === 1'b1 && u_prv.offered == prv_start[fields_begun]))) begin
+            field_begin_ns[fields_begun] = $realtime;
             fields_begun++;
         end
         if (fields_begun > fields_done) begin
@@ -370,6 +421,7 @@ module frc_tb;
                                out_position, place_of(out_position), show_beat(expected), show_beat(beat)));
             end
             if (fields_done < field_count && out_position == out_start[fields_done + 1] - 1) begin
+                field_end_ns[fields_done] = $realtime;
                 fields_done++;
             end
             out_position++;
@@ -399,6 +451,29 @@ module frc_tb;
         core_settle = !rst_n ? 0 : core_settle < 2 ? core_settle + 1 : 2;
         out_held = rst_n && m_out_tvalid === 1'b1 && !m_out_tready;
         out_held_beat = {m_out_tuser, m_out_tlast, m_out_tdata};
+    end
+
+    // Intake gate
+
+    int quiet_cycles = 0;
+    int header_wait = 0;
+
+    // Sampled in the middle of the cycle, where the field counts of the edge before are settled.
+    // The block is idle while no field is in progress and the core is out of reset.
+    always @(negedge clk) begin : intake_gate
+        bit idle;
+
+        idle = rst_n && core_settle == 2 && fields_begun == fields_done;
+        quiet_cycles = (idle && !mv_valid && !s_cur_tvalid && !s_prv_tvalid) ? quiet_cycles + 1 : 0;
+        header_wait = (idle && mv_valid && mv_header && mv_ready !== 1'b1) ? header_wait + 1 : 0;
+        if (checks_on && quiet_cycles > GATE_CLOSE_CYCLES) begin
+            assert (mv_ready === 1'b0 && s_cur_tready === 1'b0 && s_prv_tready === 1'b0)
+            else fail($sformatf("%0d cycles idle, but mv_ready %b s_cur_tready %b s_prv_tready %b: the intake gate is open",
+                                quiet_cycles, mv_ready, s_cur_tready, s_prv_tready));
+        end
+        if (checks_on && header_wait > HEADER_WAIT_CYCLES) begin
+            fail($sformatf("a header waits %0d cycles at the idle block with mv_ready low", header_wait));
+        end
     end
 
     // Control protocol
@@ -687,6 +762,38 @@ module frc_tb;
                         $sformatf("%s, entry %0d word %0d of table %0d", what, word / 3, word % 3, table_index));
     endtask
 
+    // A coefficient read taken one control cycle before a write of the same word, with no field
+    // active. The read's request is raised before the write arrives, so the read is served first
+    // and returns the old value, and the write must still land. The word is restored afterwards.
+    task automatic check_coef_order(input int word);
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        bit dropped;
+
+        old_value = coef_value(loaded_table, word);
+        new_value = ~old_value;
+        write_free_time = -1.0;
+        read_free_time = -1.0;
+        start_side_read(coef_address(word));
+        @(posedge ctl_clk);
+        axi_write(coef_address(word), new_value, dropped);
+        wait_side_read();
+        if (dropped) begin
+            fail($sformatf("write of coefficient word %0d dropped", word));
+        end
+        if (write_accept_edge != read_accept_edge + 1) begin
+            fail($sformatf("the coefficient read and write were taken at control edges %0d and %0d, not one apart",
+                           read_accept_edge, write_accept_edge));
+        end
+        if (side_read_value !== old_value) begin
+            fail($sformatf("coefficient read one cycle ahead of a write returns %08h, expected the old %08h (new %08h)",
+                           side_read_value, old_value, new_value));
+        end
+        expect_register(coef_address(word), new_value, '1, $sformatf("coefficient word %0d after the write", word));
+        write_register(coef_address(word), old_value);
+        expect_coef(loaded_table, word, "restored");
+    endtask
+
     task automatic load_table(input int table_index, input bit read_all);
         logic [31:0] value;
         logic [31:0] read_value;
@@ -932,29 +1039,45 @@ module frc_tb;
         finish_run(field_count);
     endtask
 
-    // Field 0, a dropped field of idle, then field 1
+    // Field 0, an idle spell with no traffic (a dropped field), then the start of field 1
     task automatic run_workload();
-        real rate;
+        int field_cycles;
+        int allowed;
+        realtime idle_start;
 
         out_limit = out_start[1];
         stream(0, 1);
         wait_output(out_start[1]);
-        idle(3000);
-        out_limit = out_start[2];
-        stream(1, 2);
-        wait_output(out_start[2]);
-        rate = 1000.0 * out_start[2] / busy_cycles;
-        $display("frc_tb: %0d pixels in %0d cycles with a field in progress", out_start[2], busy_cycles);
-        $display("FIGURE pixels_per_kcycle %0.1f", rate);
+        field_cycles = busy_cycles;
+        $display("frc_tb: field 0, %0d pixels in %0d cycles", out_start[1], field_cycles);
+        $display("FIGURE pixels_per_kcycle %0.1f", 1000.0 * out_start[1] / field_cycles);
+        $display("FIGURE active_start_ns %0.0f", field_begin_ns[0]);
+        $display("FIGURE active_end_ns %0.0f", field_end_ns[0]);
 
         // With smooth vectors the block keeps one pixel per cycle after a
         // prefill of about 550 cycles per stripe. We allow 850 cycles per
         // stripe for the prefill, the field start and the pipeline.
-        if (busy_cycles > out_start[2] + 850 * 2 * stripe_count()) begin
-            fail($sformatf("%0d cycles for %0d pixels in %0d stripes, over one cycle per pixel and 850 per stripe",
-                           busy_cycles, out_start[2], 2 * stripe_count()));
+        allowed = out_start[1] + 850 * stripe_count();
+        if (field_cycles > allowed) begin
+            fail($sformatf("%0d cycles for %0d pixels in %0d stripes, over one cycle per pixel and 850 per stripe (%0d)",
+                           field_cycles, out_start[1], stripe_count(), allowed));
         end
-        finish_run(2);
+
+        // The idle window leaves the gates time to close after the last pixel.
+        idle(IDLE_SETTLE);
+        idle_start = $realtime;
+        idle(WORKLOAD_IDLE - IDLE_SETTLE);
+        $display("FIGURE idle_start_ns %0.0f", idle_start);
+        $display("FIGURE idle_end_ns %0.0f", $realtime);
+
+        out_limit = out_start[2];
+        stream(1, 2);
+        wait_output(out_start[1] + WORKLOAD_TAIL);
+        expect_status(0, 1, 1, "STATUS during field 1");
+        $display("frc_tb: %s passed, %0d output beats checked, %0d cycles", test_name, out_position, cycle);
+        $display("FIGURE cycles %0d", cycle);
+        $display("BENCH PASS");
+        $finish;
     endtask
 
     // Core reset halfway through field 1, then field 1 again from its header
@@ -964,6 +1087,9 @@ module frc_tb;
         wait_output(out_start[1] + (out_start[2] - out_start[1]) / 2);
         #3.1;
         rst_n = 1'b0;
+
+        // The beats on offer move after the reset and are dropped by the block.
+        early_beat_checks = 1'b0;
 
         // Sources keep what they offer, and then start again at field 1. A
         // header or tuser beat on offer is replaced at once, since the block
@@ -992,6 +1118,11 @@ module frc_tb;
         idle(24);
         #3.1;
         rst_n = 1'b1;
+        while (u_mv.restart_due || u_cur.restart_due || u_prv.restart_due) begin
+            @(posedge clk);
+        end
+        @(posedge clk);
+        early_beat_checks = 1'b1;
 
         expect_register(REG_FIELD_SIZE, {6'd0, 10'(height), 4'd0, 12'(width)}, '1, "FIELD_SIZE after a core reset");
         expect_register(REG_STRIPE_BLOCKS, 32'(blocks), '1, "STRIPE_BLOCKS after a core reset");
@@ -1051,7 +1182,7 @@ module frc_tb;
     endtask
 
     // Field 1's header held during field 0, field 1's data after an idle gap,
-    // then an idle gap with no field, a coefficient read, and field 2
+    // then an idle gap with no field, coefficient accesses, and field 2
     task automatic run_early_header_idle();
         out_limit = out_start[2];
         u_mv.stop = mv_start[1] + 1;
@@ -1073,6 +1204,7 @@ module frc_tb;
         foreach (sample_entries[i]) begin
             expect_coef(loaded_table, 3 * sample_entries[i] + 2 - i % 3, "between fields");
         end
+        check_coef_order(3 * 200 + 1);
         idle(800);
         out_limit = out_start[3];
         stream(2, 3);
@@ -1108,7 +1240,7 @@ module frc_tb;
                 ready_low_percent = 30;
                 axi_slow = 1'b1;
             end
-            "clamps", "table_reload", "early_header_idle", "stripe_edges", "odd_width": ;
+            "clamps", "table_reload", "early_header_idle", "stripe_edges", "odd_width", "stripe_caches": ;
             default: begin
                 $display("BENCH FAIL %s: unknown run", test_name);
                 $fatal(1, "unknown run");
