@@ -249,7 +249,7 @@ Where requests meet
    * - a read and a write of one register in the same cycle
      - the read returns the value before the write
    * - a coefficient read and write both pending
-     - the write is performed first, so a read of the same word returns the new value
+     - when both arrive in the same cycle, or both wait for a field to end, the write is performed first and a read of the same word returns the new value; a read taken one control cycle before the write is performed first and returns the old value
    * - a coefficient access or TABLE_LOAD set while a field is active
      - the field finishes with the old table, the access follows, and no new field starts until the access is done and TABLE_LOAD is clear
    * - a header while a field is active
@@ -278,5 +278,9 @@ Where requests meet
      - the access is dropped without a response; if the core has already written the word, the word holds the new value
    * - beats after a core reset
      - vector beats are discarded until a header, and window beats until the first beat with ``tuser`` of the next field
+   * - vector and window beats of the next field
+     - taken only once the field in progress has at most 17 pixels still to leave (the 16-entry output FIFO and the output register)
+   * - an idle block
+     - when no field is in progress and no input valid has been high for 8 cycles, ``mv_ready``, ``s_cur_tready`` and ``s_prv_tready`` are low (the intake gate is closed); a header offered to the idle block waits at most 2 cycles for ``mv_ready``
    * - ``m_out_tready`` low
      - the pipeline fills the 16-entry output FIFO and the front end stops issuing; no pixel is lost

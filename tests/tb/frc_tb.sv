@@ -7,10 +7,11 @@ module frc_tb;
     localparam int MAX_FIELDS = 16;
     localparam int MAX_TABLES = 4;
     localparam int TABLE_WORDS = 768;
-    localparam int MV_DEPTH = 8192;
-    localparam int CUR_DEPTH = 65536;
-    localparam int PRV_DEPTH = 65536;
-    localparam int OUT_DEPTH = 131072;
+    // Deep enough for one 1080i field (the hd1080i run)
+    localparam int MV_DEPTH = 32768;
+    localparam int CUR_DEPTH = 1 << 20;
+    localparam int PRV_DEPTH = 1 << 21;
+    localparam int OUT_DEPTH = 1 << 21;
     localparam int QUIET_LIMIT = 8000;
 
     // Intake gate: once the block has been idle for GATE_CLOSE_CYCLES, mv_ready must be low, and
@@ -350,6 +351,7 @@ module frc_tb;
     // Output checker
 
     int out_position = 0;
+    bit print_stream = 1'b0;
     int out_limit = 0;
     int fields_begun = 0;
     int fields_done = 0;
@@ -416,6 +418,9 @@ module frc_tb;
                                out_position, place_of(out_position), out_limit, show_beat(beat)));
             end
             expected = out_beats[out_position];
+            if (print_stream) begin
+                $display("STREAM %0d %0b %0b %08h", out_position, beat[33], beat[32], beat[31:0]);
+            end
             if (beat !== expected) begin
                 fail($sformatf("output beat %0d (%s): expected %s, got %s",
                                out_position, place_of(out_position), show_beat(expected), show_beat(beat)));
@@ -1080,6 +1085,18 @@ module frc_tb;
         $finish;
     endtask
 
+    // One whole field at full rate, for the field's cycle count
+    task automatic run_whole_field();
+        out_limit = out_start[1];
+        stream(0, 1);
+        wait_output(out_start[1]);
+        $display("frc_tb: %s passed, %0d output beats checked, %0d cycles", test_name, out_position, cycle);
+        $display("FIGURE field_cycles %0d", busy_cycles);
+        $display("FIGURE cycles %0d", cycle);
+        $display("BENCH PASS");
+        $finish;
+    endtask
+
     // Core reset halfway through field 1, then field 1 again from its header
     task automatic run_core_reset();
         out_limit = out_start[field_count];
@@ -1222,6 +1239,7 @@ module frc_tb;
             $fatal(1, "no +test");
         end
         void'($value$plusargs("cases=%s", case_dir));
+        print_stream = $test$plusargs("print_stream");
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
@@ -1241,6 +1259,7 @@ module frc_tb;
                 axi_slow = 1'b1;
             end
             "clamps", "table_reload", "early_header_idle", "stripe_edges", "odd_width", "stripe_caches": ;
+            "hd1080i": cycle_limit = 1400000;
             default: begin
                 $display("BENCH FAIL %s: unknown run", test_name);
                 $fatal(1, "unknown run");
@@ -1252,6 +1271,7 @@ module frc_tb;
 
         case (test_name)
             "workload": run_workload();
+            "hd1080i": run_whole_field();
             "core_reset": run_core_reset();
             "ctl_reset": run_ctl_reset();
             "early_header_idle": run_early_header_idle();
