@@ -34,6 +34,11 @@ check early make early
 check early_ihp make early_ihp
 check ihp_timing make sta_ihp
 check wrappers make test_wrappers
+check reset_states make check_xstates
+check reset_states_fault make check_xstates_fault
+check scan make check_scan
+check scan_fault make check_scan_fault
+check streams make check_streams
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
