@@ -12,7 +12,12 @@ STAMPS := $(BUILD)/stamps
 KIT_VIEWS := $(BUILD)/kit/sky130
 SYNTH_DIR := $(BUILD)/synth/sky130
 IHP_DIR := $(BUILD)/synth/ihp
-FLOW_DIR := $(BUILD)/flow
+# The layout is made at the target utilization of 46%, or at UTILIZATION for a variant, in a folder of its own.
+# The routed stages of the default goal use ROUTED_UTILIZATION, the highest that routed clean.
+UTILIZATION ?=
+ROUTED_UTILIZATION := 0.30
+FLOW_DIR := $(BUILD)/flow$(if $(UTILIZATION),/utilization_$(UTILIZATION))
+LAYOUT_STAMPS := $(if $(UTILIZATION),$(FLOW_DIR)/stamps,$(STAMPS))
 REPORTS := $(FLOW_DIR)/reports
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -25,21 +30,28 @@ export FLOW_KIT := $(KIT_VIEWS)
 export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_NETLIST := $(SYNTH_DIR)/frc.v
+export FLOW_UTILIZATION := $(UTILIZATION)
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds their hash and is rewritten
 # only when the hash differs, so a touched but unchanged file starts nothing.
+# A layout stage keeps its stamp in the folder that the third argument names.
 define stamp
-	@mkdir -p $(STAMPS)
-	@sha256sum $(2) | sha256sum > $(STAMPS)/$(1).new
-	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha
+	@mkdir -p $(or $(3),$(STAMPS))
+	@sha256sum $(2) | sha256sum > $(or $(3),$(STAMPS))/$(1).new
+	@cmp -s $(or $(3),$(STAMPS))/$(1).new $(or $(3),$(STAMPS))/$(1).sha && rm $(or $(3),$(STAMPS))/$(1).new || \
+		mv $(or $(3),$(STAMPS))/$(1).new $(or $(3),$(STAMPS))/$(1).sha
 endef
 
-.PHONY: all kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
+.PHONY: all routed kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
         cts cts_repair global_route route eco final timing_models gds views picture routed_picture \
-        check_floorplan check_floorplan_fault layout_fault equiv early early_ihp test_wrappers ci clean FORCE
+        check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci clean FORCE
 FORCE:
 
-all: timing picture check_floorplan equiv sta_ihp views routed_picture
+all: timing picture check_floorplan equiv sta_ihp routed
+
+# The routed views and their checks, at the utilization that routes
+routed:
+	$(MAKE) UTILIZATION=$(ROUTED_UTILIZATION) timing check_floorplan check_floorplan_open views routed_picture
 
 # Run-time kit views
 
@@ -82,53 +94,53 @@ $(IHP_DIR)/timing.txt: $(STAMPS)/sta_ihp.sha
 LAYOUT_COMMON := flow/views.tcl tools/pnr_hook.tcl $(SDC)
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
-$(STAMPS)/floorplan.sha: FORCE $(SYNTH_DIR)/frc.v
-	$(call stamp,floorplan,flow/floorplan.tcl flow/scan_cells.tcl $(LAYOUT_COMMON) $(SYNTH_DIR)/frc.v)
-$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+$(LAYOUT_STAMPS)/floorplan.sha: FORCE $(SYNTH_DIR)/frc.v
+	$(call stamp,floorplan,flow/floorplan.tcl flow/scan_cells.tcl $(LAYOUT_COMMON) $(SYNTH_DIR)/frc.v,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 	mkdir -p $(REPORTS)
 	$(call layout_step,flow/floorplan.tcl,$(REPORTS)/1_floorplan.log)
 
 power_grid: $(FLOW_DIR)/2_power_grid.odb
-$(STAMPS)/power_grid.sha: FORCE $(FLOW_DIR)/1_floorplan.odb
-	$(call stamp,power_grid,flow/power_grid.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_floorplan.odb)
-$(FLOW_DIR)/2_power_grid.odb: $(STAMPS)/power_grid.sha
+$(LAYOUT_STAMPS)/power_grid.sha: FORCE $(FLOW_DIR)/1_floorplan.odb
+	$(call stamp,power_grid,flow/power_grid.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/1_floorplan.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/2_power_grid.odb: $(LAYOUT_STAMPS)/power_grid.sha
 	$(call layout_step,flow/power_grid.tcl,$(REPORTS)/2_power_grid.log)
 
 scan_swap: $(FLOW_DIR)/3_scan_swap.odb
-$(STAMPS)/scan_swap.sha: FORCE $(FLOW_DIR)/2_power_grid.odb
-	$(call stamp,scan_swap,flow/scan_swap.tcl flow/scan_cells.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_power_grid.odb)
-$(FLOW_DIR)/3_scan_swap.odb: $(STAMPS)/scan_swap.sha
+$(LAYOUT_STAMPS)/scan_swap.sha: FORCE $(FLOW_DIR)/2_power_grid.odb
+	$(call stamp,scan_swap,flow/scan_swap.tcl flow/scan_cells.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/2_power_grid.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/3_scan_swap.odb: $(LAYOUT_STAMPS)/scan_swap.sha
 	$(call layout_step,flow/scan_swap.tcl,$(REPORTS)/3_scan_swap.log)
 
 global_place: $(FLOW_DIR)/4_global_place.odb
-$(STAMPS)/global_place.sha: FORCE $(FLOW_DIR)/3_scan_swap.odb
-	$(call stamp,global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_scan_swap.odb)
-$(FLOW_DIR)/4_global_place.odb: $(STAMPS)/global_place.sha
+$(LAYOUT_STAMPS)/global_place.sha: FORCE $(FLOW_DIR)/3_scan_swap.odb
+	$(call stamp,global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_scan_swap.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/4_global_place.odb: $(LAYOUT_STAMPS)/global_place.sha
 	$(call layout_step,flow/global_place.tcl,$(REPORTS)/4_global_place.log)
 
 scan_stitch: $(FLOW_DIR)/5_scan_stitch.odb
-$(STAMPS)/scan_stitch.sha: FORCE $(FLOW_DIR)/4_global_place.odb
-	$(call stamp,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_global_place.odb)
-$(FLOW_DIR)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.sha
+$(LAYOUT_STAMPS)/scan_stitch.sha: FORCE $(FLOW_DIR)/4_global_place.odb
+	$(call stamp,scan_stitch,flow/scan_stitch.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/4_global_place.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/5_scan_stitch.odb: $(LAYOUT_STAMPS)/scan_stitch.sha
 	$(call layout_step,flow/scan_stitch.tcl,$(REPORTS)/5_scan_stitch.log)
 
 place: $(FLOW_DIR)/6_placed.odb
-$(STAMPS)/place.sha: FORCE $(FLOW_DIR)/5_scan_stitch.odb
-	$(call stamp,place,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_scan_stitch.odb)
-$(FLOW_DIR)/6_placed.odb: $(STAMPS)/place.sha
+$(LAYOUT_STAMPS)/place.sha: FORCE $(FLOW_DIR)/5_scan_stitch.odb
+	$(call stamp,place,flow/detail_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/5_scan_stitch.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/6_placed.odb: $(LAYOUT_STAMPS)/place.sha
 	$(call layout_step,flow/detail_place.tcl,$(REPORTS)/6_placed.log)
 
 timing: $(REPORTS)/timing_summary.txt
-$(STAMPS)/timing.sha: FORCE $(FLOW_DIR)/6_placed.odb
-	$(call stamp,timing,flow/timing.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/6_placed.odb)
-$(REPORTS)/timing_summary.txt: $(STAMPS)/timing.sha
+$(LAYOUT_STAMPS)/timing.sha: FORCE $(FLOW_DIR)/6_placed.odb
+	$(call stamp,timing,flow/timing.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/6_placed.odb,$(LAYOUT_STAMPS))
+$(REPORTS)/timing_summary.txt: $(LAYOUT_STAMPS)/timing.sha
 	$(call layout_step,flow/timing.tcl,$(REPORTS)/timing.log)
 	cat $@
 
 picture: $(FLOW_DIR)/frc_placed.png
-$(STAMPS)/picture.sha: FORCE $(FLOW_DIR)/6_placed.odb
-	$(call stamp,picture,flow/picture.tcl $(FLOW_DIR)/6_placed.def)
-$(FLOW_DIR)/frc_placed.png: $(STAMPS)/picture.sha
+$(LAYOUT_STAMPS)/picture.sha: FORCE $(FLOW_DIR)/6_placed.odb
+	$(call stamp,picture,flow/picture.tcl $(FLOW_DIR)/6_placed.def,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/frc_placed.png: $(LAYOUT_STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_placed.def PICTURE_PNG=$@ \
 		openroad -no_splash -threads 8 -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
 
@@ -137,42 +149,42 @@ $(FLOW_DIR)/frc_placed.png: $(STAMPS)/picture.sha
 LAYOUT_TREES := flow/corners.tcl flow/post_cts.tcl flow/slack_report.tcl tools/pnr_hook.tcl $(SDC)
 
 cts: $(FLOW_DIR)/7_cts.odb
-$(STAMPS)/cts.sha: FORCE $(FLOW_DIR)/6_placed.odb
-	$(call stamp,cts,flow/cts.tcl $(LAYOUT_TREES) $(FLOW_DIR)/6_placed.odb)
-$(FLOW_DIR)/7_cts.odb: $(STAMPS)/cts.sha
+$(LAYOUT_STAMPS)/cts.sha: FORCE $(FLOW_DIR)/6_placed.odb
+	$(call stamp,cts,flow/cts.tcl $(LAYOUT_TREES) $(FLOW_DIR)/6_placed.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/7_cts.odb: $(LAYOUT_STAMPS)/cts.sha
 	$(call layout_step,flow/cts.tcl,$(REPORTS)/7_cts.log)
 
 cts_repair: $(FLOW_DIR)/8_cts_repair.odb
-$(STAMPS)/cts_repair.sha: FORCE $(FLOW_DIR)/7_cts.odb
-	$(call stamp,cts_repair,flow/cts_repair.tcl $(LAYOUT_TREES) $(FLOW_DIR)/7_cts.odb)
-$(FLOW_DIR)/8_cts_repair.odb: $(STAMPS)/cts_repair.sha
+$(LAYOUT_STAMPS)/cts_repair.sha: FORCE $(FLOW_DIR)/7_cts.odb
+	$(call stamp,cts_repair,flow/cts_repair.tcl $(LAYOUT_TREES) $(FLOW_DIR)/7_cts.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/8_cts_repair.odb: $(LAYOUT_STAMPS)/cts_repair.sha
 	$(call layout_step,flow/cts_repair.tcl,$(REPORTS)/8_cts_repair.log)
 
 global_route: $(FLOW_DIR)/9_global_route.odb
-$(STAMPS)/global_route.sha: FORCE $(FLOW_DIR)/8_cts_repair.odb
-	$(call stamp,global_route,flow/global_route.tcl $(LAYOUT_TREES) $(FLOW_DIR)/8_cts_repair.odb)
-$(FLOW_DIR)/9_global_route.odb: $(STAMPS)/global_route.sha
+$(LAYOUT_STAMPS)/global_route.sha: FORCE $(FLOW_DIR)/8_cts_repair.odb
+	$(call stamp,global_route,flow/global_route.tcl $(LAYOUT_TREES) $(FLOW_DIR)/8_cts_repair.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/9_global_route.odb: $(LAYOUT_STAMPS)/global_route.sha
 	$(call layout_step,flow/global_route.tcl,$(REPORTS)/9_global_route.log)
 
 route: $(FLOW_DIR)/10_route.odb
-$(STAMPS)/route.sha: FORCE $(FLOW_DIR)/9_global_route.odb
-	$(call stamp,route,flow/detail_route.tcl $(LAYOUT_TREES) $(FLOW_DIR)/9_global_route.odb)
-$(FLOW_DIR)/10_route.odb: $(STAMPS)/route.sha
+$(LAYOUT_STAMPS)/route.sha: FORCE $(FLOW_DIR)/9_global_route.odb
+	$(call stamp,route,flow/detail_route.tcl $(LAYOUT_TREES) $(FLOW_DIR)/9_global_route.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/10_route.odb: $(LAYOUT_STAMPS)/route.sha
 	$(call layout_step,flow/detail_route.tcl,$(REPORTS)/10_route.log)
 
 eco: $(FLOW_DIR)/11_eco.odb
-$(STAMPS)/eco.sha: FORCE $(FLOW_DIR)/10_route.odb
-	$(call stamp,eco,flow/eco.tcl flow/extract.tcl $(LAYOUT_TREES) $(FLOW_DIR)/10_route.odb)
-$(FLOW_DIR)/11_eco.odb: $(STAMPS)/eco.sha
+$(LAYOUT_STAMPS)/eco.sha: FORCE $(FLOW_DIR)/10_route.odb
+	$(call stamp,eco,flow/eco.tcl flow/extract.tcl $(LAYOUT_TREES) $(FLOW_DIR)/10_route.odb,$(LAYOUT_STAMPS))
+$(FLOW_DIR)/11_eco.odb: $(LAYOUT_STAMPS)/eco.sha
 	$(call layout_step,flow/eco.tcl,$(REPORTS)/11_eco.log)
 
 # Hand-off views: DEF, netlists, parasitics by corner, abstract, timing views, GDS
 
 FINAL := $(FLOW_DIR)/final
 final: $(FINAL)/frc.def
-$(STAMPS)/final.sha: FORCE $(FLOW_DIR)/11_eco.odb
-	$(call stamp,final,flow/final.tcl flow/extract.tcl $(LAYOUT_TREES) $(FLOW_DIR)/11_eco.odb)
-$(FINAL)/frc.def: $(STAMPS)/final.sha
+$(LAYOUT_STAMPS)/final.sha: FORCE $(FLOW_DIR)/11_eco.odb
+	$(call stamp,final,flow/final.tcl flow/extract.tcl $(LAYOUT_TREES) $(FLOW_DIR)/11_eco.odb,$(LAYOUT_STAMPS))
+$(FINAL)/frc.def: $(LAYOUT_STAMPS)/final.sha
 	mkdir -p $(FINAL)
 	$(call layout_step,flow/final.tcl,$(REPORTS)/12_final.log)
 
@@ -194,8 +206,8 @@ $(FINAL)/frc_routed.png: $(FINAL)/frc.def flow/picture.tcl
 
 # Floorplan and scan targets, and a run on a damaged copy that must fail
 
-check_floorplan: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def \
+check_floorplan: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py signoff/pending
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def --pending signoff/pending \
 		--floorplan-script flow/floorplan.tcl --layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl
 
 check_floorplan_fault: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py scripts/damage_def.py
@@ -205,6 +217,17 @@ check_floorplan_fault: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py scrip
 		echo "check_floorplan passed a rotated macro"; exit 1; \
 	else \
 		echo "check_floorplan refused the rotated macro, as it must"; \
+	fi
+
+# On a variant below 46%: the same check with the pending row of that miss taken out, which must fail
+
+check_floorplan_open: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py signoff/pending
+	grep -v "^floorplan_routing_46 " signoff/pending > $(FLOW_DIR)/pending_unlisted
+	if python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def --pending $(FLOW_DIR)/pending_unlisted \
+		--floorplan-script flow/floorplan.tcl --layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl; then \
+		echo "check_floorplan passed a missed utilization that the pending list does not name"; exit 1; \
+	else \
+		echo "check_floorplan refused the missed utilization once it was not pending, as it must"; \
 	fi
 
 # The placed timing step on a constraint that matches nothing, which must stop it
@@ -345,12 +368,12 @@ check_power_fault:
 # its routed parasitics at ss_100C_1v60
 
 check_port_clocks:
-	python3 scripts/check_port_clocks.py $(CHECK_STAGE) $(call spef_option,$(CHECK_TIMING_SPEF)) \
+	python3 scripts/check_port_clocks.py $(CHECK_STAGE) --flow $(FLOW_DIR) $(call spef_option,$(CHECK_TIMING_SPEF)) \
 		--out $(CHECKS)/port_clocks
 
 check_port_clocks_fault:
 	mkdir -p $(CHECKS)
-	if python3 scripts/check_port_clocks.py $(CHECK_STAGE) $(call spef_option,$(CHECK_TIMING_SPEF)) \
+	if python3 scripts/check_port_clocks.py $(CHECK_STAGE) --flow $(FLOW_DIR) $(call spef_option,$(CHECK_TIMING_SPEF)) \
 		--out $(CHECKS)/port_clocks_fault --delay-cells 2 | tee $(CHECKS)/port_clocks_fault.txt; then \
 		echo "the port clock check passed a port register behind two delay cells"; exit 1; \
 	fi

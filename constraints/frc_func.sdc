@@ -5,9 +5,11 @@ create_clock -name clk -period 13.333 [get_ports clk]
 create_clock -name ctl_clk -period 26.666 [get_ports ctl_clk]
 
 # ctl_clk is divided from clk's source outside the block and rises with every other clk edge, so paths between
-# the two are timed as synchronous. Its edge reaches the pins 0 to 0.6 ns after clk's.
-set_clock_latency -source -early 0.0 [get_clocks ctl_clk]
-set_clock_latency -source -late 0.6 [get_clocks ctl_clk]
+# the two are timed as synchronous. Its edge reaches the pins 0 to 0.6 ns after clk's. That lag is an offset
+# against clk and not a spread of ctl_clk against itself, so it is set as 0.3 ns of source latency and 0.3 ns
+# of extra uncertainty between the two clocks (below). As an early and late latency it would also be charged
+# to paths that start and end on ctl_clk, the AXI ports among them, as 0.6 ns of hold that no edge can take.
+set_clock_latency -source 0.3 [get_clocks ctl_clk]
 
 # Test controls
 # Scan shift and test mode are held off in functional operation.
@@ -16,6 +18,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/frc_environment.sdc
+
+# Lag of ctl_clk behind clk, 0.3 +/- 0.3 ns, on top of the uncertainty of every path
+set_clock_uncertainty -setup 0.7 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -setup 0.7 -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks ctl_clk] -to [get_clocks clk]
+
 source /opt/signoff/sdc.tcl
 
 # Frame-store windows

@@ -5,9 +5,8 @@ create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name ctl_clk -period 40.0 [get_ports ctl_clk]
 
 # The tester drives ctl_clk through the same outside divider path as in functional operation, so it keeps the
-# 0 to 0.6 ns lag behind clk.
-set_clock_latency -source -early 0.0 [get_clocks ctl_clk]
-set_clock_latency -source -late 0.6 [get_clocks ctl_clk]
+# 0 to 0.6 ns lag behind clk, set as in the functional mode.
+set_clock_latency -source 0.3 [get_clocks ctl_clk]
 
 # Test controls
 # Shift holds scan enable high for the whole pattern load.
@@ -18,6 +17,13 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {rst_n ctl_rst_n}]
 
 source constraints/frc_environment.sdc
+
+# Lag of ctl_clk behind clk, 0.3 +/- 0.3 ns, on top of the uncertainty of every path
+set_clock_uncertainty -setup 0.7 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -setup 0.7 -from [get_clocks ctl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks clk] -to [get_clocks ctl_clk]
+set_clock_uncertainty -hold 0.35 -from [get_clocks ctl_clk] -to [get_clocks clk]
+
 source /opt/signoff/sdc.tcl
 
 # Every port gets half of the 40 ns shift cycle, against the clock of its domain

@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_HOOK)]} {
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,20 +60,24 @@ proc arrival_gap {} {
 set pin_box [[lindex [[$block findBTerm ctl_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {[$pin_box yMin] / double($dbu) - 20.0}]
-set ladder {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+set ladder {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
 set gap [arrival_gap]
 set record [open $reports/cts_balance.txt w]
 puts $record [format "%-6s %-34s %10s %10s %10s" step cell clk_ns ctl_clk_ns gap_ns]
 puts $record [format "%-6d %-34s %10.4f %10.4f %10.4f" 0 - [mean_clock_arrival clk ss] [mean_clock_arrival ctl_clk ss] $gap]
 
-# Each step tries the ladder's cells in turn and keeps the one that leaves the smallest gap.
+# Each step tries the ladder's cells in turn and keeps the one that leaves the smallest gap. A cell that would
+# overshoot past the tolerance is passed over for the best one that falls short, since no later step can take
+# delay out again (at 29% the ladder had nothing between a 0.16 ns overshoot and a 0.3 ns shortfall).
 for {set step 1} {$gap > $ctl_tolerance && $step <= 12} {incr step} {
     set root [[$block findBTerm ctl_clk] getNet]
     insert_buffer -net [$root getName] -buffer_cell [lindex $ladder 0] -location [list $pin_x $pin_y] \
         -buffer_name ctl_clk_delay_$step -net_name ctl_clk_delayed_$step
     set cell [[lindex [$root getITerms] 0] getInst]
     set best {}
+    set short {}
     foreach master $ladder {
         $cell swapMaster [[ord::get_db] findMaster $master]
         detailed_placement
@@ -82,6 +86,12 @@ for {set step 1} {$gap > $ctl_tolerance && $step <= 12} {incr step} {
         if {![llength $best] || abs($gap) < abs([lindex $best 1])} {
             set best [list $master $gap]
         }
+        if {$gap > 0 && (![llength $short] || $gap < [lindex $short 1])} {
+            set short [list $master $gap]
+        }
+    }
+    if {[lindex $best 1] < -$ctl_tolerance && [llength $short]} {
+        set best $short
     }
     $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     detailed_placement

@@ -15,8 +15,8 @@ set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 estimate_parasitics -placement
 repair_design -case_ports
 
-# conb_1 beside some cells breaks npc.2 in the kit's rules
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 beside some cells break npc.2 in the kit's rules
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $::env(FLOW_REPORTS)/placement_faults.txt

@@ -7,6 +7,10 @@ read_db $::env(FLOW_RESULTS)/10_route.odb
 source flow/post_cts.tcl
 set reports $::env(FLOW_REPORTS)
 
+# Sign-off's own extraction read 2% more slew than ours on two pins that this step had left just under the
+# 0.75 ns limit (at 30%), so the repair here aims 10% under it. The hand-off constraints keep 0.75 ns.
+set_max_transition 0.675 [current_design]
+
 # One rules file serves the repair rounds, the max RC of ss, so hold keeps a margin for the min RC of ff.
 remove_fillers
 repair_routed $rules_stem.max.calibre 0.03 0.1

@@ -18,18 +18,40 @@ set reports $::env(FLOW_REPORTS)
 file mkdir $results $reports
 
 # Targets
+# A layout variant can ask for a lower utilization (FLOW_UTILIZATION, from make's UTILIZATION), which keeps the
+# outline's ratio and gives the extra room to the gaps, channels and east region as derived below.
 set utilization 0.46
+if {[info exists ::env(FLOW_UTILIZATION)] && $::env(FLOW_UTILIZATION) ne ""} {
+    set utilization $::env(FLOW_UTILIZATION)
+}
 set aspect 1.6
 set site_width 0.46
 set row_height 2.72
 set die_margin 10.0
-set sram_gap 60.0
 set halo 4.0
 set mouth 30.0
 set grid_step 6.9
 set grid_offset 0.8
 set min_channel 30.0
 set edge_strip 18.0
+
+# Routing demand
+# Tracks that cross each gap on met4 and each channel on met1 and met3 at its busiest gcell cut, as
+# scripts/congestion_regions.py measures them after global routing. Each figure is the larger of two runs:
+# the 46% reference (commit bac3810) and the first run at 27% (UTILIZATION=0.27), where the demand moved
+# into channel 2 and the gap east of u_ram_prv1_y once the other regions had room. A lower-tier gap takes
+# the larger of its middle and south figures, since the two tiers share columns.
+set lower_gap_tracks {96 82 144}
+set east_tracks 151
+set north_port1_tracks 110
+set north_port0_tracks 114
+set channel_tracks {{208 191} {165 114} {186 148}}
+# Each region is sized so that this demand fills 85% of its free tracks, which leaves room for the
+# trees and repairs that come after the measured route.
+set track_use 0.85
+set met1_free [expr {(1.0 - (0.48 + 2 * 0.14) / 2.72) / 0.34}]
+set met3_free [expr {1.0 / 0.68}]
+set met4_free [expr {(1.0 - (1.6 + 2 * 0.3) / 27.14) / 0.92}]
 
 proc microns {value} {
     global dbu
@@ -43,6 +65,21 @@ proc to_dbu {value} {
 
 proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc gap_width {tracks} {
+    global met4_free track_use site_width
+    return [snap_up [expr {$tracks / $met4_free / $track_use}] $site_width]
+}
+
+proc channel_need {tracks} {
+    global met1_free met3_free track_use
+    lassign $tracks met1 met3
+    return [expr {max($met1 / $met1_free, $met3 / $met3_free) / $track_use}]
 }
 
 # Areas: standard cells as they will be after the scan swap
@@ -105,17 +142,6 @@ proc orientation {master data_edge control_side} {
     return [lindex {R0 MY MX R180} [expr {$flip_y * 2 + $flip_x}]]
 }
 
-# Pins that each channel serves, for the share of height it gets
-proc edge_pins {master edge} {
-    set count 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        if {[catch {pin_edge $master [$mterm getName]} side]} continue
-        if {$side eq $edge} { incr count }
-    }
-    return $count
-}
-
 set tier_members {north {} middle {} south {}}
 foreach {name tier data_edge control_side} $plan {
     set inst [$block findInst $name]
@@ -141,24 +167,6 @@ proc tier_width {members} {
     return $width
 }
 
-# Channel 1 serves the north tier's bottom pins and the middle tier's top pins, channel 2 the middle tier's
-# bottom and the south tier's top, and the south strip the south tier's bottom.
-set channel_pins {0 0 0}
-foreach {tier facing} {north {0 bottom} middle {0 top 1 bottom} south {1 top 2 bottom}} {
-    foreach member [dict get $tier_members $tier] {
-        lassign $member inst data_edge
-        set master [$inst getMaster]
-        set flipped [expr {[pin_edge $master din0[0]] ne $data_edge}]
-        foreach {channel edge} $facing {
-            set lef_edge $edge
-            if {$flipped} {
-                set lef_edge [expr {$edge eq "top" ? "bottom" : "top"}]
-            }
-            lset channel_pins $channel [expr {[lindex $channel_pins $channel] + [edge_pins $master $lef_edge]}]
-        }
-    }
-}
-
 # Die: the core starts on the site grid
 set core_left [expr {ceil($die_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($die_margin / $row_height) * $row_height}]
@@ -175,22 +183,42 @@ set core_top [microns [$core yMax]]
 set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
-# Heights: the channels share what the tiers leave, by the SRAM pins that face each
+# Heights: each channel needs the height of its demand, and what the tiers leave beyond that is shared in
+# the same proportion. An outline that can't give every channel its need (the 46% target) shares what there is.
 set stack [expr {[tier_height [dict get $tier_members north]] + [tier_height [dict get $tier_members middle]] + [tier_height [dict get $tier_members south]]}]
 set spare [expr {$core_height - $stack - $edge_strip - 4 * $grid_step}]
-set pin_sum [tcl::mathop::+ {*}$channel_pins]
-set channel_heights {}
-foreach pins $channel_pins {
-    lappend channel_heights [expr {max($min_channel, $spare * $pins / $pin_sum)}]
+set channel_needs [lmap tracks $channel_tracks {channel_need $tracks}]
+set need_sum [tcl::mathop::+ {*}$channel_needs]
+set channel_heights [lmap need $channel_needs {expr {max($min_channel, $spare * $need / $need_sum)}}]
+
+# Widths: every gap and the east region need the width of their demand, and share what the SRAMs of their
+# tier leave in that proportion. In the north tier the two port-0 channels flank the gap between the unused
+# port-1 sides.
+proc share {free needs} {
+    global site_width
+    set scale [expr {$free / [tcl::mathop::+ {*}$needs]}]
+    return [lmap need $needs {snap_down [expr {$need * $scale}] $site_width}]
 }
 
-# Widths: the north tier's two port-0 channels share what its SRAMs and the gap between the unused port-1
-# sides leave; the lower tiers keep 60 um channels and leave the rest to the east region
 set north_width [tier_width [dict get $tier_members north]]
 set lower_width [tier_width [dict get $tier_members middle]]
-set north_gap [snap_down [expr {($core_width - $north_width - $sram_gap) / 2.0}] $site_width]
-set east_region [expr {$core_width - $lower_width - 3 * $sram_gap}]
-if {$north_gap < $sram_gap || $east_region < $sram_gap || $spare < 3 * $min_channel} {
+set lower_needs [lmap tracks [concat $lower_gap_tracks $east_tracks] {gap_width $tracks}]
+set north_needs [lmap tracks [list $north_port0_tracks $north_port1_tracks $north_port0_tracks] {gap_width $tracks}]
+set lower_gaps [lrange [share [expr {$core_width - $lower_width}] $lower_needs] 0 2]
+set east_region [expr {$core_width - $lower_width - [tcl::mathop::+ {*}$lower_gaps]}]
+lassign [share [expr {$core_width - $north_width}] $north_needs] north_gap north_port1_gap
+set north_port1_gap [expr {$core_width - $north_width - 2 * $north_gap}]
+
+# The highest utilization at which every region gets its need, with the core at the outline's ratio
+set fit_width [expr {max($lower_width + [tcl::mathop::+ {*}$lower_needs], $north_width + [tcl::mathop::+ {*}$north_needs])}]
+set fit_height [expr {$stack + $edge_strip + 4 * $grid_step + $need_sum}]
+set fit_area [expr {max($fit_width * $fit_width / $aspect, $fit_height * $fit_height * $aspect)}]
+set fit_utilization [expr {$cell_area / ($fit_area - $macro_area)}]
+if {$utilization > $fit_utilization + 1e-3} {
+    puts [format "Warning: at %.1f%% utilization the gaps, channels and east region get %.0f%% of the room that their demand needs; every need is met up to %.1f%%" \
+        [expr {100 * $utilization}] [expr {100 * min(($core_width - $lower_width) / ($fit_width - $lower_width), $spare / $need_sum)}] [expr {100 * $fit_utilization}]]
+}
+if {[lindex $lower_gaps 1] < 2 * $halo + 30 || $spare < 3 * $min_channel} {
     error [format "outline %.1f x %.1f um is too small for the SRAM tiers" $core_width $core_height]
 }
 
@@ -232,9 +260,9 @@ set north_bottom [expr {$north_top - [tier_height $north]}]
 set middle_top [grid_top [expr {$north_bottom - $channel_1}]]
 set south_top [grid_top [expr {$middle_top - [tier_height [dict get $tier_members middle]] - $channel_2}]]
 foreach tier {middle south} top [list $middle_top $south_top] {
-    set x [expr {$core_left + $sram_gap}]
-    foreach member [dict get $tier_members $tier] {
-        set x [expr {ceil(([place_sram $member $x $top] + $sram_gap - $core_left) / $site_width) * $site_width + $core_left}]
+    set x [expr {$core_left + [lindex $lower_gaps 0]}]
+    foreach member [dict get $tier_members $tier] gap [lrange [concat $lower_gaps 0] 1 end] {
+        set x [expr {ceil(([place_sram $member $x $top] + $gap - $core_left) / $site_width) * $site_width + $core_left}]
     }
 }
 set south_bottom [expr {$south_top - [tier_height [dict get $tier_members south]]}]
@@ -350,11 +378,11 @@ set record [open $reports/floorplan.txt w]
 puts $record [format "cell area with scan     %10.1f um2" $cell_area]
 puts $record [format "macro area              %10.1f um2" $macro_area]
 puts $record [format "core                    %10.1f x %.1f um (%.3f)" $core_width $core_height [expr {$core_width / $core_height}]]
-puts $record [format "utilization             %10.1f %%" [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
-puts $record [format "channel pins            %s" $channel_pins]
+puts $record [format "utilization             %10.1f %% (asked %.1f %%, every need met up to %.1f %%)" [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}] [expr {100.0 * $utilization}] [expr {100 * $fit_utilization}]]
+puts $record [format "channel needs           %.1f %.1f %.1f um" {*}$channel_needs]
 puts $record [format "channel 1, 2, strip     %.1f %.1f %.1f um" [expr {$north_bottom - $middle_top}] [expr {$middle_top - [tier_height [dict get $tier_members middle]] - $south_top}] [expr {$south_bottom - $core_bottom}]]
-puts $record [format "north gaps              %.1f %.1f %.1f um" $north_gap $sram_gap $north_gap]
-puts $record [format "east region             %.1f um" $east_region]
+puts $record [format "north gaps              %.1f %.1f %.1f um (need %.1f %.1f %.1f)" $north_gap $north_port1_gap $north_gap {*}$north_needs]
+puts $record [format "lower gaps, east region %.1f %.1f %.1f %.1f um (need %.1f %.1f %.1f %.1f)" {*}$lower_gaps $east_region {*}$lower_needs]
 foreach inst $macros {
     set box [$inst getBBox]
     puts $record [format "%-24s %-5s %9.3f %9.3f" [$inst getName] [$inst getOrient] [microns [$box xMin]] [microns [$box yMin]]]

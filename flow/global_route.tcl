@@ -7,8 +7,8 @@ read_db $::env(FLOW_RESULTS)/8_cts_repair.odb
 source flow/post_cts.tcl
 set reports $::env(FLOW_REPORTS)
 
-# The channels between the SRAM tiers can't carry all the wires yet (see the run records), so the route
-# is accepted with its overflow and the congestion report is kept for the next floorplan.
+# The 46% outline can't carry all the wires (see the run records), so a route with overflow is accepted there
+# and its congestion report tells where. The variant that routes must end without overflow.
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 write_guides $reports/9_global_route.guide
 estimate_parasitics -global_routing

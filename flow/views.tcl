@@ -4,9 +4,11 @@ set pdk $::env(PDK_ROOT)
 set cell_views $pdk/sky130A/libs.ref/sky130_fd_sc_hd
 set kit_views $::env(FLOW_KIT)
 
+# The layout reads the platform's LEF views, which sign-off reads too. The kit's cell LEF gives the antenna
+# diode's pin a gate area, which hid six antenna faults from the layout's checks that sign-off then found.
 if {![info exists read_lef_views] || $read_lef_views} {
-    read_lef $cell_views/techlef/sky130_fd_sc_hd__nom.tlef
-    read_lef $cell_views/lef/sky130_fd_sc_hd.lef
+    read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+    read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
     foreach lef [lsort [glob $kit_views/lef/*.lef]] {
         read_lef $lef
     }

@@ -81,13 +81,43 @@ the kit's calibre extraction after detailed routing. Setup is at
      - 13,755 (13,075)
      -
      -
+   * - floorplan by routing demand, 27% (e3b0ea0 and ``route_30``)
+     - global route
+     - +0.322 ns, 0
+     - +0.150 ns
+     - 5 (5)
+     -
+     -
+   * - 27%, ctl_clk lag as offset, routed
+     - views, sign-off
+     - +0.628 ns, 0 (sign-off)
+     - +0.089 ns (sign-off)
+     - 0 (0), after repair 96 edges
+     - 0 (router), 2 npc.2 (KLayout), 6 antenna nets
+     - 482,560 um2
+   * - 29% and 31% (``route_30``)
+     - global route
+     - -0.271 ns and -0.049 ns
+     - +0.152 ns and +0.150 ns
+     - 0 and 395 (336)
+     -
+     -
+   * - hand-off layout, 30% (``route_30``)
+     - views, sign-off
+     - +0.077 ns, 0 (sign-off)
+     - +0.104 ns (sign-off)
+     - 1 (1)
+     - 0 (router), 0 (KLayout)
+     - 486,972 um2
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
 the first global route, Outline trials at global route, First routed layout,
-and the three attempts at 46% (``route_46_buffering``, ``route_46_channels``
-and ``route_46_density``). The overflow of the attempts is that of the first
-route, and the last of them says why 46% still does not route. The routed layout is shown below (met4, met5 and the cells).
+the three attempts at 46% (``route_46_buffering``, ``route_46_channels``
+and ``route_46_density``), and the floorplan by routing demand
+(``route_30``). The overflow of the attempts is that of the first route. The
+46% outline does not route, and the hand-off layout is the variant at 30%,
+shown below (met4, met5 and the cells).
 
 .. image:: frc_routed.png
    :width: 640

@@ -194,6 +194,44 @@ def picture(path, core, macros, named, overflow_cells, scale=0.5):
     write_png(path, pixels, width, height)
 
 
+def crossings(named, boxes):
+    """Tracks that cross each region along its length, from the guides: for a gap or a whole tier the
+    vertical layers across each gcell row, for a channel the horizontal layers across each gcell column.
+    Peak and 90th percentile over the cuts, beside the free tracks of the region's width or height. A tier's
+    count takes in the routes laid through its SRAMs, so it is the demand that its gaps must carry."""
+    print("\ntracks across each region (peak, 90th percentile over the gcell cuts) against free tracks")
+    print(f"{'region':<16} {'width':>7} " + " ".join(f"{layer:>16}" for layer in PITCH))
+    for name, box in named:
+        width = box[2] - box[0]
+        height = box[3] - box[1]
+        upright = height > width or name.endswith(" tier")
+        cuts = defaultdict(lambda: defaultdict(int))
+        for x1, y1, x2, y2, layer in boxes:
+            x1, y1, x2, y2 = x1 / 1000.0, y1 / 1000.0, x2 / 1000.0, y2 / 1000.0
+            if upright == (layer in HORIZONTAL):
+                continue
+            across, low, high = ((x1 + x2) / 2, y1, y2) if upright else ((y1 + y2) / 2, x1, x2)
+            if not (box[0] if upright else box[1]) <= across < (box[2] if upright else box[3]):
+                continue
+            start = box[1] if upright else box[0]
+            stop = box[3] if upright else box[2]
+            cut = low + GCELL
+            while cut < high - 1e-6:
+                if start < cut < stop:
+                    cuts[layer][round(cut, 1)] += 1
+                cut += GCELL
+        span = width if upright else height
+        row = []
+        for layer, pitch in PITCH.items():
+            if upright == (layer in HORIZONTAL):
+                row.append(f"{'':>16}")
+                continue
+            counts = sorted(cuts[layer].values()) or [0]
+            free = span / pitch * (1 - RAIL_SHARE[layer])
+            row.append(f"{counts[-1]:4d} {counts[int(0.9 * (len(counts) - 1))]:4d} /{free:5.0f}")
+        print(f"{name:<16} {span:7.1f} " + " ".join(row))
+
+
 def unit(name):
     match = re.match(r"(u_[a-z0-9_]+)\.", name)
     return match.group(1) if match else "(repair and trees)"
@@ -319,6 +357,9 @@ def main():
                   + f" {total_demand / 1e3:6.1f}/{total_supply / 1e3:6.1f} {100 * total_demand / total_supply:3.0f}%")
         inside_total = sum(value for (name, layer), value in demand.items() if name == "inside SRAMs")
         print(f"{'inside SRAMs':<16} {inside_total / 1e3:.1f} mm of guides")
+        tiers = [(name.replace(" gap 1", " tier"), (core[0], box[1], core[2], box[3]))
+                 for name, box in named if name.endswith(" gap 1")]
+        crossings(named + tiers, boxes)
 
 
 if __name__ == "__main__":

@@ -7,11 +7,12 @@ design = "designs/frc.json"
 # reset-state synchronizers between the domains (u_sync_ctl_alive, u_sync_core_alive) are timed paths too.
 related_clocks = [["clk", "ctl_clk"]]
 
-# The routed views of 'make views'. Sign-off writes its own final netlist and extracts its own parasitics.
+# The routed views of the default 'make', at the utilization that routes (ROUTED_UTILIZATION in the Makefile).
+# Sign-off writes its own final netlist and extracts its own parasitics.
 [files]
 synth = "build/synth/sky130/frc.v"
-def = "build/flow/final/frc.def"
-gds = "build/flow/final/frc.gds"
+def = "build/flow/utilization_0.30/final/frc.def"
+gds = "build/flow/utilization_0.30/final/frc.gds"
 
 [[mode]]
 name = "func"
