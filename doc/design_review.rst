@@ -44,8 +44,10 @@ table.
      - high
      - A vertical channel with rows on every used side, neighbours mirrored to
        share channels, and the outline and east region derived from the LEF.
-     - The floorplan check in CI (orientation, keep-outs, pin sides), and a run
-       through global route with no overflow (first full pass).
+     - The floorplan check in CI (orientation, keep-outs, pin sides), and the
+       routed layout with gaps and channels sized by routing demand (run
+       records of the 46% attempts and of the 30% layout). The 46% outline
+       itself does not route and is listed as open.
    * - R4
      - The sequencer that closes the root clock gates sat behind one of them.
        After the first field every gate stays closed, a header taken by a frozen
@@ -101,20 +103,22 @@ table.
      - medium
      - Workload field of 192 columns and 176 lines at n = 12, and a separate
        run of a whole 1080i field in RTL.
-     - Bench run ``workload``; the netlist stream comparison and the 1080i
-       cycle count belong to the first full pass.
+     - Bench run ``workload``, the stream comparison of the routed sky130
+       netlist with the IHP netlist, and the whole 1080i field in RTL
+       (verification checks).
    * - R10
      - With both clocks ideal at their ports, hold on paths from ``clk`` to
        ``ctl_clk`` is closed against 50 ps and misses by up to 0.17 ns at the
        fast corner, because an outside divider delays ``ctl_clk``.
      - medium
      - The window (``ctl_clk`` lags ``clk`` by 0 to 0.6 ns) is stated in the
-       specification and modelled as source latency in the constraints, hold
-       is repaired against it, and the ``ctl_clk`` tree is built toward the
+       specification and modelled in the constraints as 0.3 ns of source
+       latency with 0.3 ns of extra uncertainty between the clocks, hold is
+       repaired against it, and the ``ctl_clk`` tree is built toward the
        ``clk`` tree's insertion delay.
-     - Placed timing in ``func`` with the window (trial netlist run record);
-       sign-off timing at ss and ff after clock-tree synthesis (first full
-       pass).
+     - Sign-off timing in ``func`` at ss, tt and ff on the routed layout
+       (run record of the 30% layout), with the paths between the domains
+       timed against the window.
 
 Two smaller corrections were made without a number. The outline at 46% is
 3.54 mm² (2.38 x 1.49 mm), and the tap word runs along channel 1 rather than

@@ -394,8 +394,11 @@ Clocks
 ``clk`` is the 75 MHz core clock. ``ctl_clk`` is divided outside the block from
 the source of ``clk`` and runs at 37.5 MHz. Its rising edges follow every other
 rising edge of ``clk``, and at the block's pins ``ctl_clk`` lags ``clk`` by 0 to
-0.6 ns. Paths between the domains are timed as synchronous paths with that
-window as source latency, and hold is repaired against it. The ``ctl_clk`` tree
+0.6 ns. Paths between the domains are timed as synchronous paths. The
+constraints give ``ctl_clk`` 0.3 ns of source latency and add 0.3 ns of
+uncertainty to the paths between the two clocks, which covers the whole
+window for setup and hold without charging it to paths that start and end on
+``ctl_clk``. Hold is repaired against it. The ``ctl_clk`` tree
 is built toward the insertion delay of the ``clk`` tree.
 
 Resets
