@@ -121,3 +121,7 @@ shown below (met4, met5 and the cells).
 
 .. image:: frc_routed.png
    :width: 640
+
+The whole recorded sign-off of the 30% layout (SIGNOFF OPEN, 28 checks
+passed, mutants open) is summarized in the record ``signoff_routed_30``, and
+its main figures are in ``signoff.csv``, which later runs are held to.
