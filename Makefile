@@ -44,7 +44,7 @@ endef
 
 .PHONY: all routed kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
         cts cts_repair global_route route eco final timing_models gds views picture routed_picture \
-        check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci clean FORCE
+        check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci signoff clean FORCE
 FORCE:
 
 all: timing picture check_floorplan equiv sta_ihp routed
@@ -393,3 +393,16 @@ check_field_fault:
 	fi
 	grep -q "^run: BENCH FAIL .*output beat 1036799 " $(CHECKS)/field_fault.txt
 	echo "the field check refused the wrong last beat, as it must"
+
+# Sign-off from the committed files: the routed hand-off layout, the sign-off command on both kits, and the
+# project's own checks on the routed netlist and its parasitics
+
+ROUTED_FINAL = $(BUILD)/flow/utilization_$(ROUTED_UTILIZATION)/final
+
+signoff: routed sta_ihp
+	signoff run signoff/frc.toml
+	signoff run signoff/frc_ihp.toml --early $(IHP_DIR)/frc.v --out $(BUILD)/signoff/frc_ihp.early
+	$(MAKE) UTILIZATION=$(ROUTED_UTILIZATION) checks \
+		CHECK_NETLIST=$(ROUTED_FINAL)/frc.v CHECK_DB=$(ROUTED_FINAL)/frc.odb \
+		CHECK_POWER_SPEF=$(ROUTED_FINAL)/frc_tt_025C_1v80.spef \
+		CHECK_STAGE=final/frc CHECK_TIMING_SPEF=$(ROUTED_FINAL)/frc_ss_100C_1v60.spef

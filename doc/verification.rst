@@ -2,7 +2,7 @@ Pileus-FRC verification checks
 ==============================
 
 Pileus-FRC is verified in the first place by its top-level testbench, whose
-ten runs compare every output beat with the reference model, and by the
+eleven runs compare every output beat with the reference model, and by the
 sign-off command, which repeats the bench on the netlists and judges the
 layout. A few properties of the block fall between the two. The bench starts
 every run with the resets and never looks at an output while it is unknown,
@@ -258,14 +258,10 @@ figure ``field_cycles`` is at most 1,250,000.
 Results
 -------
 
-Each row names its input. The RTL is that of commit d2bc297 (the path
-fixes). The placed rows are the placed run after the path fixes, taken with
-the targets' defaults, and the routed rows are the first routed layout, taken
-with the variables of the example in the inputs section. The testbench's window
-figures, stream lines and ``hd1080i`` run came from a development copy of the
-testbench that printed them, with the active window from the 1,000th beat of
-field 0 to its 1,000th-last and the idle window 200 to 2,900 cycles after
-field 0. Times are wall-clock times with four threads.
+The RTL is that of commit 2cd8ca3, the last RTL change. The placed rows are
+the 46% layout of commit 42a0949 (the default targets), and the routed rows
+the hand-off layout at 30% of the same commit, taken with the variables of
+``make signoff``. Times are wall-clock times with four threads.
 
 .. list-table::
    :header-rows: 1
@@ -278,83 +274,54 @@ field 0. Times are wall-clock times with four threads.
      - time
    * - reset state
      - RTL
-     - ``m_out_tlast`` and ``m_out_tuser`` unknown at all 201 checked
-       ``clk`` edges, every ``ctl_clk`` output known
-     - fails
+     - every control output known at 201 ``clk`` and 99 ``ctl_clk`` edges
+     - passes
      - 1 s
    * - stream comparison
-     - placed netlist
-     - 67,584 beats identical
+     - placed netlist and IHP netlist
+     - 35,299 beats identical
      - passes
      - 14 s
    * - stream comparison
-     - routed netlist
-     - 67,584 beats identical
+     - routed netlist and IHP netlist
+     - 35,299 beats identical
      - passes
      - 17 s
    * - scan shift
-     - placed netlist
+     - placed and routed netlists
      - 8 chains, 7,173 flops (133 and 1,005 to 1,006 a chain), 2,076 cycles
      - passes
      - 2 s
-   * - scan shift
-     - routed netlist
-     - as placed
-     - passes
-     - 2 s
-   * - power
-     - placed, estimated wires
-     - active 48.98 mW, idle 1.80 mW (3.7%), macros 37.78 mW active
-     - passes
-     - 179 s
    * - power
      - routed, tt parasitics
-     - active 68.43 mW (clock 18.89), idle 3.98 mW (5.8%)
+     - active 65.98 mW of standard cells (clock 17.94), idle 3.91 mW (5.9%)
      - passes
-     - 199 s
+     - 240 s
    * - flops behind clock gates
-     - placed and routed netlists
+     - routed netlist
      - 92.6% (6,579 under root gates, 63 under inferred gates alone, 531
        ungated of 7,173)
      - passes
      - with power
    * - port clocks
-     - ``7_cts``, estimated wires
-     - ``clk`` 4.130 to 4.184 ns, skew 0.055 ns; ``ctl_clk`` 3.763 to 3.782
-       ns, skew 0.019 ns
-     - passes
-     - 2 s
-   * - port clocks
-     - ``10_route``, estimated wires
-     - skew 0.075 ns (``clk``) and 0.064 ns (``ctl_clk``)
-     - passes
-     - 2 s
-   * - port clocks
      - routed, ss parasitics
-     - ``clk`` 4.253 to 4.787 ns, skew 0.535 ns, latest
-       ``u_out.read_pointer[1]``; ``ctl_clk`` skew 0.302 ns
+     - ``clk`` 4.017 to 4.366 ns at 340 registers, skew 0.349 ns;
+       ``ctl_clk`` skew 0.042 ns
      - fails
-     - 3 s
+     - 2 s
    * - whole field
      - RTL
      - 1,036,800 beats checked, 1,065,368 cycles (1.028 a pixel)
      - passes
      - 91 s
 
-The reset check finds the stream register of the output FIFO, which loads
-``m_out_tlast`` and ``m_out_tuser`` with the pixel and has no reset. Both
-stay unknown from reset to the first output beat. A copy of the RTL that
-resets the two with ``m_out_tvalid`` passes the check (201 ``clk`` and 99
-``ctl_clk`` edges). The gated share has fallen from 97.0% in the first
-synthesis to 92.6% after the path fixes, with 531 flops on the ungated clock.
-The routed port clocks fail on the extracted clock wires. On placement
-estimates the same trees give 0.075 ns. The testbench's own window figures,
-once they were in, put the active window over all of field 0 and the idle
-window over the gap after it, and the placed layout then gave 48.61 mW and
-1.80 mW, the same 3.7%.
+The port-clock miss is listed as open. The earliest ``clk`` port registers
+are the sequencer's gate enables, which stand next to the root gates at the
+clock entry and so get the shortest branches. The tree builder bounds the
+skew over all sinks, not over this subset.
 
-Every fault target was run, on the placed layout where it takes one (``7_cts``
-for the port clocks), and each check refused its fault.
+Every fault target was run on the placed layout, where it takes one (the
+clock-tree stage for the port clocks), and each check refused its fault.
 
 .. list-table::
    :header-rows: 1
@@ -393,12 +360,7 @@ netlist on a workload, without the idle window or the gated share. Its
 its own (500 ps from the mean in a design with macros), where the limit here
 comes from the port budgets and is tighter.
 
-The command had passed its early checks (lock, placement, constraints,
-exceptions) on the placed layout of both kits. Its whole run on the first
-routed layout
-passed ``bench``, ``coverage``, ``gatesim``, ``equiv``, ``rtl``, ``power``,
-``ir`` and the constraint checks. It failed ``mutants`` (23 of 30 caught),
-``structure`` (constant and unread ports not yet listed), ``routing``,
-``antenna``, ``drc``, ``lvs``, ``slack`` (setup -0.176 ns at ss, output hold
--0.197 ns at tt), ``clocks`` (clock-pin slew of 337 ps at tt against 150) and
-``electrical``, and could not compare its record, which has no row yet.
+The command passes its early checks on the placed layout of both kits in CI.
+Its whole run on the routed 30% layout (run record ``route_30``) ended
+SIGNOFF OPEN with every check passed but ``mutants`` (24 of 30 caught) and
+the run record, which is written by the recorded run that follows it.

@@ -24,7 +24,7 @@ check() {
 }
 
 check model python3 -m unittest discover -s model
-check function signoff run signoff/frc.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+check function signoff run signoff/frc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 check layout make timing picture
 check floorplan make check_floorplan
 check floorplan_fault make check_floorplan_fault
