@@ -1,0 +1,95 @@
+Pileus-FRC integration notes
+============================
+
+The block is delivered as one flat hard macro ``frc`` for sky130hd, with the
+IHP SG13G2 synthesis of the same RTL as the reference. These notes list what
+chip integration receives and what it must provide at the block's pins. Ports
+and registers are in the interface description (Pileus-FRC interface).
+
+Hand-off views
+--------------
+
+``make views`` builds every view of the routed layout into
+``build/flow/utilization_0.30/final``. The layout uses the 30% outline,
+because the specification's 46% outline does not route on met1 to met4 (see
+the README and the pending list).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``frc.gds`` (cells and SRAMs merged), ``frc.def``
+   * - abstract
+     - ``frc.lef``
+   * - routed netlist
+     - ``frc.v``, and ``frc_power.v`` with supply connections
+   * - parasitics
+     - ``frc_ss_100C_1v60.spef``, ``frc_tt_025C_1v80.spef``, ``frc_ff_n40C_1v95.spef``
+   * - timing views
+     - ``frc_ss_100C_1v60.lib``, ``frc_tt_025C_1v80.lib``, ``frc_ff_n40C_1v95.lib``
+   * - constraints
+     - ``frc.sdc`` (functional mode), and ``constraints/frc_shift.sdc`` for scan shift
+
+The IHP reference netlist is ``build/synth/ihp/frc.v`` (``make synth_ihp``),
+with its post-synthesis timing in ``build/synth/ihp/timing.txt``
+(``make sta_ihp``).
+
+Remap of memories and clock gates
+---------------------------------
+
+Only the wrappers differ between the kits. Every other RTL file is common.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - use
+     - sky130
+     - IHP reference
+   * - ``frc_ram_coef``
+     - coefficient table, 256 x 96
+     - 3 x ``sky130_sram_1kbyte_1rw1r_32x256_8`` (``u_macro_0`` to ``u_macro_2``, one 32-bit word each, port 0)
+     - 2 x ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (``u_macro_0``, ``u_macro_1``, word writes by bit mask)
+   * - ``frc_ram_vec``
+     - vector RAM, 512 x 32
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (port 0)
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   * - ``frc_ram_queue`` (6 instances)
+     - window queues, 512 x 32, port A read and write, port B read
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (port 0 as A, port 1 as B)
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - ``frc_clock_gate`` (5 instances)
+     - root clock gates, test enable on ``scan_en``
+     - ``sky130_fd_sc_hd__sdlclkp_4``
+     - ``sg13g2_slgcp_1``
+   * - ``frc_reset_sync`` (4 instances)
+     - reset synchronizers and reset-state flags, test-mode bypass
+     - two flops and ``sky130_fd_sc_hd__mux2_1``
+     - two flops and ``sg13g2_mux2_1``
+
+Synthesis adds enable clock gates below the root gates, ``sdlclkp_2`` on
+sky130 and ``slgcp_1`` on IHP.
+
+Clocks and resets at the pins
+-----------------------------
+
+``clk`` must run at 75 MHz. ``ctl_clk`` must be divided from the source of
+``clk`` at half its frequency, with each rising edge following a rising edge
+of ``clk`` and lagging it by 0 to 0.6 ns at the block's pins. The block's
+timing closes against exactly that window, and a wider one needs new timing.
+In scan shift both clocks run at 25 MHz with the same lag.
+
+The resets are asynchronous and active low, and each may be asserted alone.
+The block synchronizes their release, so a transfer may be offered from the
+first cycle after a reset input rises and is taken two to three cycles later.
+
+Power
+-----
+
+The block's supplies are the pins ``VDD`` and ``VSS``, the met5 straps of its grid,
+which the chip's grid must contact over the whole outline. The static drop
+inside the block was 0.04% at the block's pins with 5 mW for each SRAM (whole
+sign-off run of the 30% layout), and the chip's own drop adds to it, so the
+3% limit is to be shared between the levels.
