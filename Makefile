@@ -402,7 +402,7 @@ ROUTED_FINAL = $(BUILD)/flow/utilization_$(ROUTED_UTILIZATION)/final
 signoff: routed sta_ihp
 	signoff run signoff/frc.toml
 	signoff run signoff/frc_ihp.toml --early $(IHP_DIR)/frc.v --out $(BUILD)/signoff/frc_ihp.early
-	$(MAKE) UTILIZATION=$(ROUTED_UTILIZATION) checks \
+	$(MAKE) -k UTILIZATION=$(ROUTED_UTILIZATION) checks \
 		CHECK_NETLIST=$(ROUTED_FINAL)/frc.v CHECK_DB=$(ROUTED_FINAL)/frc.odb \
 		CHECK_POWER_SPEF=$(ROUTED_FINAL)/frc_tt_025C_1v80.spef \
 		CHECK_STAGE=final/frc CHECK_TIMING_SPEF=$(ROUTED_FINAL)/frc_ss_100C_1v60.spef
