@@ -305,9 +305,10 @@ the hand-off layout at 30% of the same commit, taken with the variables of
      - with power
    * - port clocks
      - routed, ss parasitics
-     - ``clk`` 4.017 to 4.366 ns at 340 registers, skew 0.349 ns;
-       ``ctl_clk`` skew 0.042 ns
-     - fails
+     - ``clk`` 4.064 to 4.366 ns at 340 registers, skew 0.302 ns (0.349 ns
+       before the ECO stage weakened two leaf buffers); ``ctl_clk`` skew
+       0.042 ns
+     - passes
      - 2 s
    * - whole field
      - RTL
@@ -315,10 +316,11 @@ the hand-off layout at 30% of the same commit, taken with the variables of
      - passes
      - 91 s
 
-The port-clock miss is listed as open. The earliest ``clk`` port registers
-are the sequencer's gate enables, which stand next to the root gates at the
-clock entry and so get the shortest branches. The tree builder bounds the
-skew over all sinks, not over this subset.
+The earliest ``clk`` port registers are the sequencer's gate enables, which
+stand next to the root gates at the clock entry and so get the shortest
+branches. The tree builder bounds the skew over all sinks, not over this
+subset, so the ECO stage of the layout balances them (run record
+``eco_port_clocks``).
 
 Every fault target was run on the placed layout, where it takes one (the
 clock-tree stage for the port clocks), and each check refused its fault.

@@ -14,6 +14,81 @@ set_max_transition 0.675 [current_design]
 # One rules file serves the repair rounds, the max RC of ss, so hold keeps a margin for the min RC of ff.
 remove_fillers
 repair_routed $rules_stem.max.calibre 0.03 0.1
+
+# Early port registers of clk
+# The tree clocks a few port registers of clk well ahead of the rest, and the spread at the port registers
+# then misses its limit of 0.332 ns. The leaf buffer of each one more than 0.3 ns ahead of the latest is made
+# weaker, a size at a time, until they all come within 0.31 ns. A delay cell in front of them added some 0.35 ns
+# and took 0.04 ns from hold in the shift mode at ff, and a leaf one size weaker than needed broke the clock
+# slew limit at tt, so we stop at the first size that fits. Only the nets at the resized buffers are routed again.
+set port_cells {}
+set interface {s_cur_* s_prv_* mv_* m_out_*}
+foreach path [find_timing_paths -from [get_ports -filter "direction==input" $interface] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path endpoint_clock]] eq "clk"} {
+        lappend port_cells [get_cells -of_objects [get_property $path endpoint]]
+    }
+}
+foreach path [find_timing_paths -to [get_ports -filter "direction==output" $interface] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    if {[get_full_name [get_property $path startpoint_clock]] eq "clk"} {
+        lappend port_cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+    }
+}
+
+set arrivals {}
+foreach cell [lsort -unique $port_cells] {
+    if {$cell eq "" || [llength [get_pins -quiet [get_full_name $cell]/GCLK]]} {
+        continue
+    }
+    set pin [get_pins -of_objects $cell -filter "is_clock==1"]
+    if {[llength $pin] == 1} {
+        dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+set early {}
+dict for {name arrival} $arrivals {
+    if {$arrival < $latest - 0.3} {
+        set pin [get_pins $name]
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+        puts [format "early port register %s at %.3f ns, latest %.3f ns" $name $arrival $latest]
+    }
+}
+
+# Weaker leaf buffers, incremental route
+set touched {}
+global_route -start_incremental
+dict for {net pins} $early {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]]
+    regexp {^(.*_)([0-9]+)$} [get_property $driver ref_name] -> family size
+    set sizes [lsort -unique -integer -decreasing [lmap cell [get_lib_cells */${family}*] {
+        regsub {^.*_} [get_name $cell] {}
+    }]]
+    foreach smaller $sizes {
+        if {$smaller >= $size} {
+            continue
+        }
+        replace_cell $driver ${family}$smaller
+        set first [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+        puts [format "%s now %s%d, earliest of its port registers %.3f ns" [get_full_name $driver] $family $smaller $first]
+        if {$first >= $latest - 0.31} {
+            break
+        }
+    }
+    lappend touched $net [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "direction==input"]]]
+}
+global_route -end_incremental
+set block [ord::get_db_block]
+foreach name [lsort -unique $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+route_in_detail $reports/11_eco_port_clocks_drc.rpt 600
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -report_file_name $reports/placement_faults.txt

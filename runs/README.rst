@@ -125,3 +125,6 @@ shown below (met4, met5 and the cells).
 The whole recorded sign-off of the 30% layout (SIGNOFF OPEN, 28 checks
 passed, mutants open) is summarized in the record ``signoff_routed_30``, and
 its main figures are in ``signoff.csv``, which later runs are held to.
+
+The ECO that brought the ``clk`` skew at the port registers within its limit
+is recorded in ``eco_port_clocks``.
