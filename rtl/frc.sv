@@ -388,6 +388,7 @@ module frc #(
     logic [8:0]  prv_wr_addr;
     logic [31:0] prv_wr_y;
     logic [31:0] prv_wr_c;
+    logic        prv_wr_ack;
 
     frc_win_in #(
         .PREVIOUS (1'b0)
@@ -435,7 +436,7 @@ module frc #(
         .wr_addr        (prv_wr_addr),
         .wr_y           (prv_wr_y),
         .wr_c           (prv_wr_c),
-        .wr_ack         (1'b1),
+        .wr_ack         (prv_wr_ack),
         .busy           (prv_busy)
     );
 
@@ -460,13 +461,20 @@ module frc #(
     logic [8:0]  prv1_b_addr;
     logic [31:0] prv1_b_rdata_y;
     logic [31:0] prv1_b_rdata_c;
-    // Previous-field port A only writes.
-    /* verilator lint_off UNUSEDSIGNAL */
+    logic        prv0_a_en;
+    logic        prv0_a_we;
+    logic [8:0]  prv0_a_addr;
+    logic [31:0] prv0_a_wdata_y;
+    logic [31:0] prv0_a_wdata_c;
     logic [31:0] prv0_a_rdata_y;
     logic [31:0] prv0_a_rdata_c;
+    logic        prv1_a_en;
+    logic        prv1_a_we;
+    logic [8:0]  prv1_a_addr;
+    logic [31:0] prv1_a_wdata_y;
+    logic [31:0] prv1_a_wdata_c;
     logic [31:0] prv1_a_rdata_y;
     logic [31:0] prv1_a_rdata_c;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     frc_ram_queue u_ram_cur_y (
         .clk     (gclk_back),
@@ -494,10 +502,10 @@ module frc #(
 
     frc_ram_queue u_ram_prv0_y (
         .clk     (gclk_back),
-        .a_en    (prv_wr_en[0]),
-        .a_we    (prv_wr_en[0]),
-        .a_addr  (prv_wr_addr),
-        .a_wdata (prv_wr_y),
+        .a_en    (prv0_a_en),
+        .a_we    (prv0_a_we),
+        .a_addr  (prv0_a_addr),
+        .a_wdata (prv0_a_wdata_y),
         .a_rdata (prv0_a_rdata_y),
         .b_en    (prv0_b_en),
         .b_addr  (prv0_b_addr),
@@ -506,10 +514,10 @@ module frc #(
 
     frc_ram_queue u_ram_prv0_c (
         .clk     (gclk_back),
-        .a_en    (prv_wr_en[0]),
-        .a_we    (prv_wr_en[0]),
-        .a_addr  (prv_wr_addr),
-        .a_wdata (prv_wr_c),
+        .a_en    (prv0_a_en),
+        .a_we    (prv0_a_we),
+        .a_addr  (prv0_a_addr),
+        .a_wdata (prv0_a_wdata_c),
         .a_rdata (prv0_a_rdata_c),
         .b_en    (prv0_b_en),
         .b_addr  (prv0_b_addr),
@@ -518,10 +526,10 @@ module frc #(
 
     frc_ram_queue u_ram_prv1_y (
         .clk     (gclk_back),
-        .a_en    (prv_wr_en[1]),
-        .a_we    (prv_wr_en[1]),
-        .a_addr  (prv_wr_addr),
-        .a_wdata (prv_wr_y),
+        .a_en    (prv1_a_en),
+        .a_we    (prv1_a_we),
+        .a_addr  (prv1_a_addr),
+        .a_wdata (prv1_a_wdata_y),
         .a_rdata (prv1_a_rdata_y),
         .b_en    (prv1_b_en),
         .b_addr  (prv1_b_addr),
@@ -530,10 +538,10 @@ module frc #(
 
     frc_ram_queue u_ram_prv1_c (
         .clk     (gclk_back),
-        .a_en    (prv_wr_en[1]),
-        .a_we    (prv_wr_en[1]),
-        .a_addr  (prv_wr_addr),
-        .a_wdata (prv_wr_c),
+        .a_en    (prv1_a_en),
+        .a_we    (prv1_a_we),
+        .a_addr  (prv1_a_addr),
+        .a_wdata (prv1_a_wdata_c),
         .a_rdata (prv1_a_rdata_c),
         .b_en    (prv1_b_en),
         .b_addr  (prv1_b_addr),
@@ -725,6 +733,25 @@ module frc #(
         .cur_b_addr       (cur_b_addr),
         .cur_b_rdata_y    (cur_b_rdata_y),
         .cur_b_rdata_c    (cur_b_rdata_c),
+        .prv_wr_en        (prv_wr_en),
+        .prv_wr_addr      (prv_wr_addr),
+        .prv_wr_y         (prv_wr_y),
+        .prv_wr_c         (prv_wr_c),
+        .prv_wr_ack       (prv_wr_ack),
+        .prv0_a_en        (prv0_a_en),
+        .prv0_a_we        (prv0_a_we),
+        .prv0_a_addr      (prv0_a_addr),
+        .prv0_a_wdata_y   (prv0_a_wdata_y),
+        .prv0_a_wdata_c   (prv0_a_wdata_c),
+        .prv0_a_rdata_y   (prv0_a_rdata_y),
+        .prv0_a_rdata_c   (prv0_a_rdata_c),
+        .prv1_a_en        (prv1_a_en),
+        .prv1_a_we        (prv1_a_we),
+        .prv1_a_addr      (prv1_a_addr),
+        .prv1_a_wdata_y   (prv1_a_wdata_y),
+        .prv1_a_wdata_c   (prv1_a_wdata_c),
+        .prv1_a_rdata_y   (prv1_a_rdata_y),
+        .prv1_a_rdata_c   (prv1_a_rdata_c),
         .prv0_b_en        (prv0_b_en),
         .prv0_b_addr      (prv0_b_addr),
         .prv0_b_rdata_y   (prv0_b_rdata_y),

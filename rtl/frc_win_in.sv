@@ -82,6 +82,14 @@ module frc_win_in #(
 
     logic        wr_valid;
     logic        wr_last;
+    logic        skid_valid;
+    logic        skid_pair;
+    logic        skid_last;
+    logic [8:0]  skid_addr;
+    logic [29:0] skid_y;
+    logic [29:0] skid_c;
+    logic        wr_load;
+    logic        skid_load;
     logic        retire;
 
     logic [11:0] stripe_end;
@@ -107,7 +115,7 @@ module frc_win_in #(
     state_t      state_d;
     logic [11:0] accept_line_d;
     logic        capture_valid_d;
-    logic        wr_valid_d;
+    logic        skid_valid_d;
     logic [11:0] ring_used;
 
     // Port buffer. The ready for the next cycle assumes that a beat arrives whenever the port is
@@ -138,8 +146,12 @@ module frc_win_in #(
     assign stripe_done = beat_last & (line == fld_height - 10'd1);
 
     assign wr_valid = |wr_en;
-    assign retire = wr_valid & gate_open & (PREVIOUS | wr_ack);
-    assign pop = capture_valid & gate_open & (~wr_valid | retire);
+    assign retire = wr_valid & gate_open & wr_ack;
+    // The write register has a skid entry behind it, so that the capture register can move on
+    // at full rate while the read side holds a write for a cycle.
+    assign pop = capture_valid & gate_open & (~skid_valid | ~wr_valid | retire);
+    assign wr_load = gate_open & (~wr_valid | retire) & (skid_valid | pop);
+    assign skid_load = pop & (skid_valid | (wr_valid & ~retire));
 
     // Next state of the walk. It moves only while the gate is open, because the walk registers
     // see no clock edge otherwise.
@@ -158,7 +170,7 @@ module frc_win_in #(
 
     assign accept_line_d = accept_line + {11'd0, take & beat_last};
     assign capture_valid_d = take | (capture_valid & ~pop);
-    assign wr_valid_d = pop | (wr_valid & ~retire);
+    assign skid_valid_d = skid_load | (skid_valid & ~wr_load);
     assign ring_used = accept_line_d - lines_released;
 
     // Beats of the field that the walk has still to take, counted only over the last two lines
@@ -195,7 +207,7 @@ module frc_win_in #(
             if (pull) begin
                 read_index <= ~read_index;
             end
-            room_q <= (ring_used < 12'(SLOTS)) & (PREVIOUS | ~capture_valid_d | ~wr_valid_d);
+            room_q <= (ring_used < 12'(SLOTS)) & ~(capture_valid_d & skid_valid_d);
             if (fld_start) begin
                 fld_pending <= 1'b1;
             end else if (start) begin
@@ -284,19 +296,21 @@ module frc_win_in #(
         end
     end
 
-    // Queue write, offered to the read side for the current field. While the intake gate is
-    // closed wr_en holds and the macro repeats the same write, which is harmless, so a line is
-    // counted only when its last write leaves the register.
+    // Queue write, offered to the read side. While the intake gate is closed wr_en holds and
+    // the macro may repeat the same write, which is harmless, so a line is counted only when its
+    // last write leaves the register.
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             wr_en <= 2'b00;
+            skid_valid <= 1'b0;
             lines_written <= 12'd0;
         end else begin
-            if (pop) begin
-                wr_en <= capture_pair ? 2'b10 : 2'b01;
+            if (wr_load) begin
+                wr_en <= (skid_valid ? skid_pair : capture_pair) ? 2'b10 : 2'b01;
             end else if (retire) begin
                 wr_en <= 2'b00;
             end
+            skid_valid <= skid_valid_d;
             if (retire & wr_last) begin
                 lines_written <= lines_written + 12'd1;
             end
@@ -304,14 +318,21 @@ module frc_win_in #(
     end
 
     always_ff @(posedge gclk) begin
-        if (pop) begin
-            wr_addr <= capture_addr;
-            wr_y <= {2'b00, capture_y};
-            wr_c <= {2'b00, capture_c};
-            wr_last <= capture_last;
+        if (wr_load) begin
+            wr_addr <= skid_valid ? skid_addr : capture_addr;
+            wr_y <= {2'b00, skid_valid ? skid_y : capture_y};
+            wr_c <= {2'b00, skid_valid ? skid_c : capture_c};
+            wr_last <= skid_valid ? skid_last : capture_last;
+        end
+        if (skid_load) begin
+            skid_pair <= capture_pair;
+            skid_addr <= capture_addr;
+            skid_y <= capture_y;
+            skid_c <= capture_c;
+            skid_last <= capture_last;
         end
     end
 
-    assign busy = fld_pending | head_valid | capture_valid | wr_valid | (state == PREP) | (state == LOAD);
+    assign busy = fld_pending | head_valid | capture_valid | wr_valid | skid_valid | (state == PREP) | (state == LOAD);
 
 endmodule

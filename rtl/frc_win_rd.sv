@@ -77,6 +77,26 @@ module frc_win_rd #(
     output logic [8:0]                      cur_b_addr,
     input  logic [31:0]                     cur_b_rdata_y,
     input  logic [31:0]                     cur_b_rdata_c,
+    input  logic [1:0]                      prv_wr_en,
+    input  logic [8:0]                      prv_wr_addr,
+    input  logic [31:0]                     prv_wr_y,
+    input  logic [31:0]                     prv_wr_c,
+    output logic                            prv_wr_ack,
+
+    output logic                            prv0_a_en,
+    output logic                            prv0_a_we,
+    output logic [8:0]                      prv0_a_addr,
+    output logic [31:0]                     prv0_a_wdata_y,
+    output logic [31:0]                     prv0_a_wdata_c,
+    input  logic [31:0]                     prv0_a_rdata_y,
+    input  logic [31:0]                     prv0_a_rdata_c,
+    output logic                            prv1_a_en,
+    output logic                            prv1_a_we,
+    output logic [8:0]                      prv1_a_addr,
+    output logic [31:0]                     prv1_a_wdata_y,
+    output logic [31:0]                     prv1_a_wdata_c,
+    input  logic [31:0]                     prv1_a_rdata_y,
+    input  logic [31:0]                     prv1_a_rdata_c,
     output logic                            prv0_b_en,
     output logic [8:0]                      prv0_b_addr,
     input  logic [31:0]                     prv0_b_rdata_y,
@@ -616,6 +636,34 @@ module frc_win_rd #(
         end
     end
 
-    assign busy = (in_flight != 5'd0) | cur_a_en;
+    // Previous-field writes, registered at port A of their pair
+    assign prv_wr_ack = |prv_wr_en;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prv0_a_en <= 1'b0;
+            prv1_a_en <= 1'b0;
+        end else begin
+            prv0_a_en <= prv_wr_en[0];
+            prv1_a_en <= prv_wr_en[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        prv0_a_we <= 1'b1;
+        prv1_a_we <= 1'b1;
+        if (prv_wr_en[0]) begin
+            prv0_a_addr <= prv_wr_addr;
+            prv0_a_wdata_y <= prv_wr_y;
+            prv0_a_wdata_c <= prv_wr_c;
+        end
+        if (prv_wr_en[1]) begin
+            prv1_a_addr <= prv_wr_addr;
+            prv1_a_wdata_y <= prv_wr_y;
+            prv1_a_wdata_c <= prv_wr_c;
+        end
+    end
+
+    assign busy = (in_flight != 5'd0) | cur_a_en | prv0_a_en | prv1_a_en;
 
 endmodule
