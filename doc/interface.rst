@@ -108,7 +108,7 @@ Ports
      - in
      - 32
      - ``clk``
-     - header or vector word
+     - header (phase, parity and field number) or vector word
    * - ``mv_header``
      - in
      - 1
@@ -118,7 +118,7 @@ Ports
      - in
      - 64
      - ``clk``
-     - current-field window beat
+     - current-field window beat, with the field number in ``[63:60]`` of the first beat
    * - ``s_cur_tvalid``, ``s_cur_tready``
      - in, out
      - 1
@@ -224,6 +224,13 @@ reset, modulo 65,536. Values outside the legal geometry (specification, field
 geometry) give an undefined output but never stop the block from accepting a
 core reset.
 
+A write to FIELD_SIZE or STRIPE_BLOCKS is used from the next field start on,
+and the field in progress keeps its copy. A header taken early does not fix the
+geometry of its field. To change the geometry at a known field, software sets
+TABLE_LOAD, waits for TABLE_WRITABLE, writes the registers and clears
+TABLE_LOAD. The next field to start then uses the new values, and FIELD_COUNT
+tells which field that is.
+
 Coefficient words have no reset value. An access to a coefficient word waits
 until no field is active, so its response can take as long as the rest of the
 field in progress.
@@ -253,13 +260,19 @@ Where requests meet
    * - a coefficient access or TABLE_LOAD set while a field is active
      - the field finishes with the old table, the access follows, and no new field starts until the access is done and TABLE_LOAD is clear
    * - a header while a field is active
-     - held in the next-field register and used by the next field
+     - held in the next-field register and used by the next field whose window beats carry the same field number
+   * - a geometry register write while a field is active, or after the next header was taken
+     - the field in progress keeps its geometry, and the write is used from the next field start
+   * - a control reset at the cycle in which the next field's configuration is copied
+     - the copy is discarded, and the field starts only once the control domain is out of reset, with the values the registers hold then
    * - a second header while one is held
      - ``mv_ready`` stays low until the first is taken at a field start
    * - vector beats of the next field while a field is active
      - ``mv_ready`` stays low until that field starts
    * - window beats of the next field while a field is active
-     - ``s_cur_tready`` and ``s_prv_tready`` stay low until that field starts
+     - ``s_cur_tready`` and ``s_prv_tready`` stay low until the field in progress has ended; each intake then takes the first beat of the next field (and at most one more) and holds it until that field starts
+   * - held header and window beats with different field numbers
+     - the streams that are behind drop their field and wait for their next one (specification, field numbers); no pixel is produced from a mixture of fields
    * - vector RAM writes against blend reads
      - the vector intake writes row ``r`` only when the blend has finished with row ``r - 4``, and a stripe only when the blend has finished the stripe before it, so no vector is overwritten before its last use and no vector is read before it is written
    * - saved-column banks
@@ -277,7 +290,7 @@ Where requests meet
    * - a control reset during a coefficient access
      - the access is dropped without a response; if the core has already written the word, the word holds the new value
    * - beats after a core reset
-     - vector beats are discarded until a header, and window beats until the first beat with ``tuser`` of the next field
+     - vector beats are discarded until a header and window beats until a beat with ``tuser``, and the field numbers then decide at which field the streams meet
    * - vector and window beats of the next field
      - taken only once the field in progress has at most 17 pixels still to leave (the 16-entry output FIFO and the output register)
    * - an idle block

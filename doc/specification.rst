@@ -65,7 +65,11 @@ field, in stripe order: stripe by stripe, block row by block row (``r = 0`` to
    * - header
      - 1
      - ``[8]``
-     - output parity ``p`` (0 or 1); other bits are ignored
+     - output parity ``p`` (0 or 1)
+   * - header
+     - 1
+     - ``[15:12]``
+     - field number ``f`` (modulo 16), other bits are ignored
    * - vector
      - 0
      - ``[15:0]``
@@ -166,7 +170,8 @@ beats of three pixels, where ``w`` is the window width.
    * - ``[20k+19 : 20k+10]``
      - chroma of pixel ``k``
    * - ``[63:60]``
-     - ignored
+     - field number ``f`` in the first beat of the field (``tuser`` set),
+       ignored in other beats
 
 Pixel ``k`` of beat ``j`` is window column ``3j + k``. Columns past the end of
 the window line in its last beat are ignored. ``tlast`` is set on the last beat
@@ -179,9 +184,36 @@ columns wider than the stripe. Columns outside the picture are supplied by the f
 (it repeats the luma and chroma of the edge column) and the block uses them as given. The widest
 windows at ``n = 12`` are 100 columns (34 beats) and 168 columns (56 beats).
 
-The block counts beats from the geometry and does not check ``tlast``. At the
-start of each field it discards beats until one with ``tuser`` set, and it
+The block counts beats from the geometry and does not check ``tlast``, and it
 ignores ``tuser`` inside a field.
+
+Field numbers
+-------------
+
+The motion estimator and the frame store number the fields modulo 16. The
+header and the first beat of both windows of one field carry the same number
+``f``. Between fields each window intake takes beats and drops them until one
+with ``tuser`` set, and holds that beat. The vector intake holds the next
+header in the next-field register. A field starts only when the held header and
+the two held beats carry the same number.
+
+When the numbers differ, each stream that is behind drops what it holds,
+together with the rest of that field, and waits for the start of its next
+field, while the others keep theirs:
+
+* a window stream is behind when its number is 1 to 8 below the header's
+  (modulo 16), and it then drops its held beat and every beat up to the next
+  ``tuser``
+* the header is behind when a window's number is 1 to 7 above it, and it is
+  then dropped with its vectors up to the next header
+
+The comparison is repeated until the three numbers agree. For example, after a
+core reset the vector link may next deliver header 6 while both windows restart
+at field 5, because header 5 had been taken before the reset. Both windows then
+drop field 5, and field 6 starts with its own header, vectors and windows. The
+header only moves on while a window is ahead of it, so the streams always meet
+at the first field that all three deliver. Sources that number every field 0
+lose this protection but otherwise work as before.
 
 Output stream
 -------------
@@ -193,17 +225,29 @@ line and ``tuser`` the first pixel of the field.
 Field sequence
 --------------
 
-A field starts when the sequencer is idle, a header waits in the next-field
-register, the control domain is out of reset, the table-load bit is clear and
-no coefficient access is pending. At the start the sequencer copies the
-header's phase and parity and the geometry registers, and the block then uses
-only these copies for the field. A header that arrives during a field waits in
-the next-field register, so it never changes the field in progress. A second
-header waits on the link (``mv_ready`` low) until the first is taken.
+A field can start when the sequencer is idle, the header and both first window
+beats wait with the same field number, the control domain is out of reset, the
+table-load bit is clear and no coefficient access is pending. In the first cycle
+in which all of this holds, the sequencer copies the geometry registers into a
+staging register. The field starts three cycles later if the condition has held
+throughout, and the copy is then taken over with the header's phase and
+parity. Otherwise the copy is discarded and taken again once the condition
+holds. Every unit uses only the field's copies, so a register write never
+changes a field in progress.
 
-Vectors and window beats of a field are taken only after the field has
-started. The field ends when its last pixel has entered the output FIFO, and
-the next one can then start.
+The wait protects the copy against a control reset. That reset clears the
+registers at once, asynchronously, while the core sees it only through a
+two-flop synchronizer. A copy taken on the edge at which the reset asserts can
+therefore hold a mixture of old and default bits (a stripe size of 10 with a
+default of 12 can be read as 14), and the synchronized flag falls at most two
+cycles after that edge, before the field would start.
+
+A header that arrives during a field waits in the next-field register, so it
+never changes the field in progress. A second header waits on the link
+(``mv_ready`` low) until the first is taken. The first window beats of the next
+field are taken and held once the field in progress has ended, and the other
+vectors and beats of a field only after it has started. The field ends when
+its last pixel has entered the output FIFO.
 
 Pipeline
 --------
@@ -409,9 +453,11 @@ Each domain has its own asynchronous reset (``rst_n`` for ``clk``,
 transfer while the logic behind it is in reset.
 
 A core reset alone drops the field in progress, the next-field header, the
-queues' contents, the output FIFO and any vectors held. It keeps the registers
-and the coefficient table. After it, the vector intake discards beats until a
-header, and the window intakes discard beats until ``tuser``.
+held window beats, the queues' contents, the output FIFO and any vectors held.
+It keeps the registers and the coefficient table. After it, the vector intake
+discards beats until a header, the window intakes discard beats until
+``tuser``, and the field numbers decide at which field the three streams meet
+again (field numbers).
 
 A control reset alone returns the registers to their defaults and drops a
 pending AXI4-Lite transfer. The core finishes its field with the configuration

@@ -211,6 +211,14 @@ module frc #(
     logic [7:0]  hdr_phase;
     logic        hdr_parity;
     logic        hdr_take;
+    logic [3:0]  hdr_number;
+    logic        hdr_skip;
+    logic        cur_mark;
+    logic [3:0]  cur_number;
+    logic        cur_skip;
+    logic        prv_mark;
+    logic [3:0]  prv_number;
+    logic        prv_skip;
     logic [11:0] fld_width;
     logic [9:0]  fld_height;
     logic [3:0]  fld_blocks;
@@ -242,7 +250,15 @@ module frc #(
         .hdr_valid       (hdr_valid),
         .hdr_phase       (hdr_phase),
         .hdr_parity      (hdr_parity),
+        .hdr_number      (hdr_number),
         .hdr_take        (hdr_take),
+        .hdr_skip        (hdr_skip),
+        .cur_mark        (cur_mark),
+        .cur_number      (cur_number),
+        .cur_skip        (cur_skip),
+        .prv_mark        (prv_mark),
+        .prv_number      (prv_number),
+        .prv_skip        (prv_skip),
         .mv_valid        (mv_valid),
         .cur_valid       (s_cur_tvalid),
         .prv_valid       (s_prv_tvalid),
@@ -296,7 +312,9 @@ module frc #(
         .hdr_valid    (hdr_valid),
         .hdr_phase    (hdr_phase),
         .hdr_parity   (hdr_parity),
+        .hdr_number   (hdr_number),
         .hdr_take     (hdr_take),
+        .hdr_skip     (hdr_skip),
         .fld_start    (fld_start),
         .fld_width    (fld_width),
         .fld_height   (fld_height),
@@ -398,6 +416,7 @@ module frc #(
         .rst_n          (core_rst_n),
         .gate_open      (en_intake),
         .fld_start      (fld_start),
+        .between_fields (~fld_active),
         .fld_width      (fld_width),
         .fld_height     (fld_height),
         .fld_blocks     (fld_blocks),
@@ -405,6 +424,9 @@ module frc #(
         .s_tvalid       (s_cur_tvalid),
         .s_tuser        (s_cur_tuser),
         .s_tready       (s_cur_tready),
+        .mark_valid     (cur_mark),
+        .mark_number    (cur_number),
+        .mark_skip      (cur_skip),
         .lines_released (cur_released),
         .lines_written  (cur_written),
         .wr_en          (cur_wr_en),
@@ -423,6 +445,7 @@ module frc #(
         .rst_n          (core_rst_n),
         .gate_open      (en_intake),
         .fld_start      (fld_start),
+        .between_fields (~fld_active),
         .fld_width      (fld_width),
         .fld_height     (fld_height),
         .fld_blocks     (fld_blocks),
@@ -430,6 +453,9 @@ module frc #(
         .s_tvalid       (s_prv_tvalid),
         .s_tuser        (s_prv_tuser),
         .s_tready       (s_prv_tready),
+        .mark_valid     (prv_mark),
+        .mark_number    (prv_number),
+        .mark_skip      (prv_skip),
         .lines_released (prv_released),
         .lines_written  (prv_written),
         .wr_en          (prv_wr_en),

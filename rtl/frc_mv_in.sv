@@ -1,7 +1,8 @@
 // Vector link intake. Headers go to the next-field register, and vectors are written into the vector
 // RAM through the blend, which owns the port, once the blend has left the row four below in the same
 // stripe. mv_ready is a register that predicts the kind of the next beat (a header after the last
-// vector of a field, vectors once their field has started), so no beat is taken early.
+// vector of a field, vectors once their field has started), so no beat is taken early. A header that
+// the sequencer finds behind the window streams is dropped, and its vectors with it.
 module frc_mv_in (
     input  logic        clk,
     input  logic        gclk,
@@ -16,7 +17,9 @@ module frc_mv_in (
     output logic        hdr_valid,
     output logic [7:0]  hdr_phase,
     output logic        hdr_parity,
+    output logic [3:0]  hdr_number,
     input  logic        hdr_take,
+    input  logic        hdr_skip,
 
     input  logic        fld_start,
     input  logic [11:0] fld_width,
@@ -77,8 +80,8 @@ module frc_mv_in (
     assign last_drain = drain & stripe_end & stripe_last;
 
     assign buf_valid_next = take_vector | (buf_valid & ~drain);
-    assign hdr_valid_next = take_header | (hdr_valid & ~hdr_take);
-    assign vec_owed_next = take_header | (vec_owed & ~last_drain);
+    assign hdr_valid_next = take_header | (hdr_valid & ~hdr_take & ~hdr_skip);
+    assign vec_owed_next = take_header | (vec_owed & ~last_drain & ~hdr_skip);
     assign vec_live_next = fld_start | (vec_live & ~last_drain);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -104,6 +107,7 @@ module frc_mv_in (
         if (take_header) begin
             hdr_phase <= mv_data[7:0];
             hdr_parity <= mv_data[8];
+            hdr_number <= mv_data[15:12];
         end
     end
 

@@ -1,7 +1,10 @@
-// Field sequencer and root gate enables. A field starts when we are idle, a header waits, the control
-// domain is alive and the coefficient table is not wanted, and its geometry and header are copied for
-// the whole field. Each gate enable follows the work of its unit group with a short hang-over, and the
-// back-end enable covers the front end, which covers the intake.
+// Field sequencer and root gate enables. A field starts when we are idle, the header and the first
+// beats of both windows wait with one field number, the control domain is alive and the coefficient
+// table is not wanted. Streams whose number is behind are told to drop their field. The geometry is
+// staged when the start condition first holds and used only if the condition, and with it the control
+// domain's synchronized reset flag, still holds three cycles later. Each gate enable follows the work
+// of its unit group with a short hang-over, and the back-end enable covers the front end, which
+// covers the intake.
 module frc_seq (
     input  logic        clk,
     input  logic        rst_n,
@@ -16,7 +19,16 @@ module frc_seq (
     input  logic        hdr_valid,
     input  logic [7:0]  hdr_phase,
     input  logic        hdr_parity,
+    input  logic [3:0]  hdr_number,
     output logic        hdr_take,
+    output logic        hdr_skip,
+
+    input  logic        cur_mark,
+    input  logic [3:0]  cur_number,
+    output logic        cur_skip,
+    input  logic        prv_mark,
+    input  logic [3:0]  prv_number,
+    output logic        prv_skip,
 
     input  logic        mv_valid,
     input  logic        cur_valid,
@@ -49,7 +61,19 @@ module frc_seq (
     localparam logic [1:0] HANG_OVER = 2'd3;
 
     logic       table_wanted;
+    logic       all_waiting;
+    logic       numbers_match;
+    logic [3:0] cur_lag;
+    logic [3:0] prv_lag;
+    logic       cur_behind;
+    logic       prv_behind;
+    logic       hdr_behind;
+    logic       skipping;
     logic       start_due;
+    logic [1:0] staged_cycles;
+    logic [11:0] staged_width;
+    logic [9:0]  staged_height;
+    logic [3:0]  staged_blocks;
     logic       start;
     logic       field_work;
     logic       busy_intake;
@@ -61,13 +85,60 @@ module frc_seq (
     logic [1:0] hold_back;
     logic [1:0] hold_out;
 
+    // Field numbers. A window is behind when its number is 1 to 8 below the header's, and the
+    // header is behind when a window's is 1 to 7 above, so exactly one side of a pair moves on.
+
+    assign all_waiting = ~fld_active & hdr_valid & cur_mark & prv_mark;
+    assign numbers_match = (cur_number == hdr_number) & (prv_number == hdr_number);
+    assign cur_lag = hdr_number - cur_number;
+    assign prv_lag = hdr_number - prv_number;
+    assign cur_behind = (cur_lag != 4'd0) & (cur_lag <= 4'd8);
+    assign prv_behind = (prv_lag != 4'd0) & (prv_lag <= 4'd8);
+    assign hdr_behind = (cur_lag > 4'd8) | (prv_lag > 4'd8);
+
+    // The skip pulses are registered, and a second one waits until the streams have acted on the first.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hdr_skip <= 1'b0;
+            cur_skip <= 1'b0;
+            prv_skip <= 1'b0;
+        end else begin
+            hdr_skip <= all_waiting & hdr_behind & ~skipping;
+            cur_skip <= all_waiting & cur_behind & ~skipping;
+            prv_skip <= all_waiting & prv_behind & ~skipping;
+        end
+    end
+
+    assign skipping = hdr_skip | cur_skip | prv_skip;
+
     // Start rule
 
     assign table_wanted = ctl_alive & (cfg_table_load | coef_req);
-    assign start_due = ~fld_active & hdr_valid & ctl_alive & ~table_wanted;
+    assign start_due = all_waiting & numbers_match & ctl_alive & ~table_wanted;
 
-    // The units see fld_start on their gated clocks, so we wait until every gate is open.
-    assign start = start_due & en_intake & en_out;
+    // A control reset clears the registers at once but reaches ctl_alive two edges later, so a
+    // copy taken as it asserts may mix old and default bits. We stage the copy and start only if
+    // ctl_alive has stayed high for three more cycles. The units see fld_start on their gated
+    // clocks, so we also wait until every gate is open.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_cycles <= 2'd0;
+        end else if (!start_due) begin
+            staged_cycles <= 2'd0;
+        end else if (staged_cycles != 2'd3) begin
+            staged_cycles <= staged_cycles + 2'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_due & (staged_cycles == 2'd0)) begin
+            staged_width <= cfg_width;
+            staged_height <= cfg_height;
+            staged_blocks <= cfg_blocks;
+        end
+    end
+
+    assign start = start_due & (staged_cycles == 2'd3) & en_intake & en_out;
 
     assign table_free = ~fld_active & ~start;
     assign hdr_take = fld_start;
@@ -100,9 +171,9 @@ module frc_seq (
             fld_height <= 10'd0;
             fld_blocks <= 4'd0;
         end else if (start) begin
-            fld_width <= cfg_width;
-            fld_height <= cfg_height;
-            fld_blocks <= cfg_blocks;
+            fld_width <= staged_width;
+            fld_height <= staged_height;
+            fld_blocks <= staged_blocks;
         end
     end
 

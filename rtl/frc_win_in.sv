@@ -1,9 +1,10 @@
 // Window stream intake, one instance for each field (PREVIOUS selects the previous field).
 // Beats land in a two-entry port buffer whose ready comes from a register, so the port feeds
-// only flops. The walk over the field's stripes and window lines works on the buffer head: it
-// drops beats until tuser, splits each beat into a luma and a chroma word and writes the words
-// into a ring of queue line slots that runs on across stripes and fields. A line is taken only
-// while its slot is free, and complete lines are counted for the read side.
+// only flops. Between fields we drop beats until one with tuser and hold it at the buffer head,
+// with its field number, for the sequencer. The walk over the field's stripes and window lines
+// then splits each beat into a luma and a chroma word and writes the words into a ring of queue
+// line slots that runs on across stripes and fields. A line is taken only while its slot is
+// free, and complete lines are counted for the read side.
 module frc_win_in #(
     parameter bit PREVIOUS = 1'b0
 ) (
@@ -13,17 +14,19 @@ module frc_win_in #(
     input  logic        gate_open,
 
     input  logic        fld_start,
+    input  logic        between_fields,
     input  logic [11:0] fld_width,
     input  logic [9:0]  fld_height,
     input  logic [3:0]  fld_blocks,
 
-    // Bits 63:60 of a window beat carry nothing.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0] s_tdata,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        s_tvalid,
     input  logic        s_tuser,
     output logic        s_tready,
+
+    output logic        mark_valid,
+    output logic [3:0]  mark_number,
+    input  logic        mark_skip,
 
     input  logic [11:0] lines_released,
     output logic [11:0] lines_written,
@@ -60,6 +63,10 @@ module frc_win_in #(
     logic        read_index;
     logic [59:0] held_data [2];
     logic        held_user [2];
+    logic [3:0]  held_number [2];
+    logic        hunting;
+    logic        hunting_next;
+    logic        hunt_drop;
     logic        head_valid;
     logic [59:0] head_data;
     logic        head_user;
@@ -131,6 +138,7 @@ module frc_win_in #(
         if (push) begin
             held_data[write_index] <= s_tdata[59:0];
             held_user[write_index] <= s_tuser;
+            held_number[write_index] <= s_tdata[63:60];
         end
     end
 
@@ -138,7 +146,14 @@ module frc_win_in #(
     assign walking = head_valid & gate_open & (state == RUN);
     assign take = walking & room_q & (~discarding | head_user);
     assign drop = walking & discarding & ~head_user;
-    assign pull = take | drop;
+    // Field marker. Between fields the head is dropped unless it is the first beat of a field,
+    // or when the sequencer finds that field behind the other streams.
+    assign hunting = between_fields & ~fld_pending & (state == IDLE);
+    assign hunt_drop = head_valid & gate_open & hunting & (~head_user | mark_skip);
+    assign mark_valid = head_valid & head_user & hunting;
+    assign mark_number = held_number[read_index];
+
+    assign pull = take | drop | hunt_drop;
 
     assign start = fld_pending & gate_open & (state == IDLE);
 
@@ -187,7 +202,8 @@ module frc_win_in #(
 
     assign buffer_room = {1'b0, held} + {2'd0, s_tready} < 3'd2 + {2'd0, pull};
     assign field_room = (state != RUN) | (beats_left > {5'd0, held} + {6'd0, s_tready});
-    assign ready_d = (state_d == RUN) & buffer_room & field_room;
+    assign hunting_next = between_fields & ~fld_start & ~fld_pending & (state_d == IDLE);
+    assign ready_d = buffer_room & (((state_d == RUN) & field_room) | hunting_next);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
