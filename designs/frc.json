@@ -66,7 +66,8 @@
       "+test=stripe_edges",
       "+test=odd_width",
       "+test=stripe_caches",
-      "+test=random_stalls"
+      "+test=random_stalls",
+      "+test=geometry_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,7 @@ Picture = namedtuple("Picture", "luma chroma")
 DX_LIMIT = 32768
 DY_LIMIT = 6144
 WINDOW_MARGIN = 34
+HEADER_NUMBER_MASK = 0xF000
 
 
 def clamp(value, low, high):
@@ -253,13 +254,15 @@ def output_words(pixels):
 
 # Input streams
 
-def vector_beats(width, height, n, phase, parity, vectors, header_spare=0):
+def vector_beats(width, height, n, phase, parity, vectors, header_spare=0, number=0):
     """Return (mv_header, mv_data) of the header and every vector beat.
 
-    header_spare is placed in the ignored header bits 31:9.
+    header_spare is placed in the ignored header bits 31:9, except for bits
+    15:12, which carry the field number.
     """
     columns, rows = grid(width, height)
-    beats = [(1, ((header_spare & 0x7FFFFF) << 9) | ((parity & 1) << 8) | (phase & 0xFF))]
+    spare = ((header_spare & 0x7FFFFF) << 9) & ~HEADER_NUMBER_MASK
+    beats = [(1, spare | ((number & 0xF) << 12) | ((parity & 1) << 8) | (phase & 0xFF))]
     for stripe in range(len(stripes(width, n))):
         for r in range(rows):
             for c in own_block_columns(stripe, n, columns):
@@ -268,8 +271,11 @@ def vector_beats(width, height, n, phase, parity, vectors, header_spare=0):
     return beats
 
 
-def window_beats(picture, width, height, n, margin):
-    """Return (tuser, tlast, tdata) of every window beat of a field."""
+def window_beats(picture, width, height, n, margin, number=0):
+    """Return (tuser, tlast, tdata) of every window beat of a field.
+
+    The field number goes into bits 63:60 of the first beat.
+    """
     beats = []
     for start, stripe_width in stripes(width, n):
         columns = [clamp(c, 0, width - 1)
@@ -282,13 +288,15 @@ def window_beats(picture, width, height, n, margin):
                 data = 0
                 for k, column in enumerate(columns[3 * j:3 * j + 3]):
                     data |= (luma[column] | (chroma[column] << 10)) << (20 * k)
+                if not beats:
+                    data |= (number & 0xF) << 60
                 beats.append((int(not beats), int(j == count - 1), data))
     return beats
 
 
-def current_window_beats(picture, width, height, n):
-    return window_beats(picture, width, height, n, 0)
+def current_window_beats(picture, width, height, n, number=0):
+    return window_beats(picture, width, height, n, 0, number)
 
 
-def previous_window_beats(picture, width, height, n):
-    return window_beats(picture, width, height, n, WINDOW_MARGIN)
+def previous_window_beats(picture, width, height, n, number=0):
+    return window_beats(picture, width, height, n, WINDOW_MARGIN, number)

@@ -14,7 +14,9 @@ import frc_model as model
 ROOT = Path(__file__).resolve().parent.parent
 
 Case = namedtuple("Case", "width height n tables fields")
-FieldInput = namedtuple("FieldInput", "phase parity table vectors current previous header_spare")
+# number and geometry default to the field index modulo 16 and the case's own geometry.
+FieldInput = namedtuple("FieldInput", "phase parity table vectors current previous header_spare number geometry",
+                        defaults=(None, None))
 
 
 # Coefficient tables
@@ -231,18 +233,38 @@ def build_fields(width, height, settings, vectors_for, pictures):
     return fields
 
 
+def field_vectors(rng, kind, width, height, phase):
+    if kind == "smooth":
+        limit_x, limit_y = limits(phase)
+        return smooth_vectors(rng, width, height, limit_x // 3, limit_y // 3)
+    return random_vectors(rng, width, height, phase)
+
+
 def random_case(seed, width, height, n, settings, tables=None, vectors="random"):
     rng = random.Random(seed)
     pictures = [random_picture(rng, width, height) for _ in range(len(settings) + 1)]
-
-    def vectors_for(k, phase):
-        if vectors == "smooth":
-            limit_x, limit_y = limits(phase)
-            return smooth_vectors(rng, width, height, limit_x // 3, limit_y // 3)
-        return random_vectors(rng, width, height, phase)
-
-    fields = build_fields(width, height, settings, vectors_for, pictures)
+    fields = build_fields(width, height, settings,
+                          lambda k, phase: field_vectors(rng, vectors, width, height, phase), pictures)
     return Case(width, height, n, tables or [smooth_table()], fields)
+
+
+def extend_case(case, seed, settings, vectors="random"):
+    """Append fields drawn from a seed of their own, so that the fields before keep their content.
+
+    The picture sequence goes on from the current picture of the last field.
+    """
+    rng = random.Random(seed)
+    width, height = case.width, case.height
+    pictures = [case.fields[-1].current] + [random_picture(rng, width, height) for _ in settings]
+    fields = build_fields(width, height, settings,
+                          lambda k, phase: field_vectors(rng, vectors, width, height, phase), pictures)
+    return case._replace(fields=case.fields + fields)
+
+
+def numbered(case, first):
+    """Number the fields from first on, modulo 16."""
+    fields = [field._replace(number=(first + k) % 16) for k, field in enumerate(case.fields)]
+    return case._replace(fields=fields)
 
 
 def case_workload():
@@ -257,13 +279,20 @@ def case_workload():
 
 
 def case_core_reset():
-    return random_case(1002, 96, 32, 4, [(64, 0, 0), (160, 1, 0), (32, 0, 0)],
+    case = random_case(1002, 96, 32, 4, [(64, 0, 0), (160, 1, 0), (32, 0, 0)],
                        vectors="smooth")
+    more = [(112, 1, 0), (208, 0, 0), (48, 1, 0), (176, 0, 0), (24, 1, 0), (240, 0, 0),
+            (128, 1, 0), (88, 0, 0), (192, 1, 0)]
+    # Numbers from 12 on wrap from 15 to 0 between fields 3 and 4.
+    return numbered(extend_case(case, 2002, more, vectors="smooth"), 12)
 
 
 def case_ctl_reset():
-    return random_case(1003, 96, 24, 4, [(128, 1, 0), (80, 0, 1)],
+    case = random_case(1003, 96, 24, 4, [(128, 1, 0), (80, 0, 1)],
                        tables=[smooth_table(0), smooth_table(1)], vectors="smooth")
+    more = [(40, 1, 1), (176, 0, 1), (96, 1, 1), (232, 0, 1), (16, 1, 1), (144, 0, 1),
+            (200, 1, 1), (64, 0, 1)]
+    return extend_case(case, 2003, more, vectors="smooth")
 
 
 def case_out_backpressure():
@@ -323,6 +352,21 @@ def case_random_stalls():
     return case._replace(fields=fields)
 
 
+def case_geometry_change():
+    rng = random.Random(1012)
+    geometries = [(96, 24, 4), (124, 16, 3), (60, 40, 6)]
+    settings = [(136, 0, 0), (88, 1, 0), (208, 0, 0)]
+    fields = []
+    for (width, height, n), (phase, parity, table) in zip(geometries, settings):
+        previous = random_picture(rng, width, height)
+        current = random_picture(rng, width, height)
+        vectors = field_vectors(rng, "smooth", width, height, phase)
+        fields.append(FieldInput(phase, parity, table, vectors, current, previous, 0,
+                                 geometry=(width, height, n)))
+    width, height, n = geometries[0]
+    return Case(width, height, n, [smooth_table()], fields)
+
+
 def case_hd1080i():
     rng = random.Random(1100)
     width, height, n = 1920, 540, 12
@@ -346,6 +390,7 @@ CASES = {
     "random_stalls": case_random_stalls,
     "stripe_caches": case_stripe_caches,
     "workload": case_workload,
+    "geometry_change": case_geometry_change,
 }
 
 ON_DEMAND = {
@@ -366,24 +411,27 @@ def write_hex(path, name, words, digits):
 
 def write_case(name, case, directory, taps_per_field):
     directory.mkdir(parents=True, exist_ok=True)
-    width, height, n = case.width, case.height, case.n
 
-    config = [width, height, n, len(case.fields), len(case.tables), taps_per_field]
+    config = [case.width, case.height, case.n, len(case.fields), len(case.tables), taps_per_field]
+    geometry_words = []
     vectors = []
     current = []
     previous = []
     output = []
-    for field in case.fields:
+    for k, field in enumerate(case.fields):
+        width, height, n = field.geometry or (case.width, case.height, case.n)
+        number = k % 16 if field.number is None else field.number
         config += [field.table, len(vectors), len(current), len(previous), len(output)]
+        geometry_words += [width, height, n, number]
         vectors += model.vector_beats(width, height, n, field.phase, field.parity,
-                                      field.vectors, field.header_spare)
-        current += model.current_window_beats(field.current, width, height, n)
-        previous += model.previous_window_beats(field.previous, width, height, n)
+                                      field.vectors, field.header_spare, number)
+        current += model.current_window_beats(field.current, width, height, n, number)
+        previous += model.previous_window_beats(field.previous, width, height, n, number)
         pixels = model.field_output(width, height, n, taps_per_field, field.phase,
                                     field.parity, field.vectors, case.tables[field.table],
                                     field.current, field.previous)
         output += model.output_words(pixels)
-    config += [0, len(vectors), len(current), len(previous), len(output)]
+    config += [0, len(vectors), len(current), len(previous), len(output)] + geometry_words
 
     write_hex(directory / "config.hex", name, config, 8)
     for index, table in enumerate(case.tables):

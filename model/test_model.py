@@ -189,7 +189,7 @@ class Streams(unittest.TestCase):
         columns, rows = model.grid(width, height)
         vectors = [[(c, r) for r in range(rows)] for c in range(columns)]
         beats = model.vector_beats(width, height, n, 200, 1, vectors, 0x15)
-        self.assertEqual(beats[0], (1, (0x15 << 9) | 0x1C8))
+        self.assertEqual(beats[0], (1, 0x0BC8))
         order = [(data & 0xFFFF, data >> 16) for _, data in beats[1:]]
         self.assertEqual(order, [(0, 0), (1, 0), (0, 1), (1, 1), (2, 0), (2, 1)])
 
@@ -209,6 +209,21 @@ class Streams(unittest.TestCase):
         self.assertEqual(last[2] & 0xFFFFF, 20 | (512 << 10))
         self.assertTrue(all(b[2] >> 60 == 0 for b in current + previous))
         self.assertEqual(sum(b[1] for b in current), 2 * height)
+
+    def test_field_numbers(self):
+        width, height, n = 20, 16, 2
+        columns, rows = model.grid(width, height)
+        vectors = [[(0, 0)] * rows for _ in range(columns)]
+        # spare bits 31:9 all set, the number keeps bits 15:12 to itself
+        header = model.vector_beats(width, height, n, 0x5A, 0, vectors, 0x7FFFFF, 9)[0]
+        self.assertEqual(header, (1, 0xFFFF9E5A))
+        header = model.vector_beats(width, height, n, 0x5A, 1, vectors, 0x7FFFFF, 0)[0]
+        self.assertEqual(header[1] & 0xF000, 0)
+        picture = flat_picture(width, height, lambda x, y: 1023, lambda x, y: 1023)
+        for beats in (model.current_window_beats(picture, width, height, n, 13),
+                      model.previous_window_beats(picture, width, height, n, 13)):
+            self.assertEqual(beats[0][2] >> 60, 13)
+            self.assertTrue(all(b[2] >> 60 == 0 for b in beats[1:]))
 
 
 if __name__ == "__main__":

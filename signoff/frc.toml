@@ -60,6 +60,5 @@ reason = "The output beat carries zeros above bit 19, and both responses are alw
 [[allow]]
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb",
-         "s_cur_tdata[60]", "s_cur_tdata[61]", "s_cur_tdata[62]", "s_cur_tdata[63]", "s_cur_tlast",
-         "s_prv_tdata[60]", "s_prv_tdata[61]", "s_prv_tdata[62]", "s_prv_tdata[63]", "s_prv_tlast"]
-reason = "Register addresses are word addresses and every write is a full word, window beats ignore bits 63 to 60, and the block counts beats from the geometry instead of reading tlast (Pileus-FRC specification, Window streams; Pileus-FRC interface, Ports)."
+         "s_cur_tlast", "s_prv_tlast"]
+reason = "Register addresses are word addresses and every write is a full word, and the block counts beats from the geometry instead of reading tlast (Pileus-FRC specification, Window streams; Pileus-FRC interface, Ports)."

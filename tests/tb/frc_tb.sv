@@ -216,6 +216,10 @@ module frc_tb;
     int height;
     int blocks;
     int field_count;
+    int width_of [MAX_FIELDS];
+    int height_of [MAX_FIELDS];
+    int blocks_of [MAX_FIELDS];
+    int number_of [MAX_FIELDS];
     int table_count;
     int table_of [MAX_FIELDS + 1];
     int mv_start [MAX_FIELDS + 1];
@@ -263,6 +267,12 @@ module frc_tb;
             prv_start[k] = config_words[9 + 5 * k];
             out_start[k] = config_words[10 + 5 * k];
         end
+        for (int k = 0; k < field_count; k++) begin
+            width_of[k] = config_words[11 + 5 * field_count + 4 * k];
+            height_of[k] = config_words[12 + 5 * field_count + 4 * k];
+            blocks_of[k] = config_words[13 + 5 * field_count + 4 * k];
+            number_of[k] = config_words[14 + 5 * field_count + 4 * k];
+        end
         if (mv_start[field_count] > MV_DEPTH || cur_start[field_count] > CUR_DEPTH ||
             prv_start[field_count] > PRV_DEPTH || out_start[field_count] > OUT_DEPTH) begin
             fail($sformatf("case %s is larger than the bench's buffers", test_name));
@@ -307,12 +317,12 @@ module frc_tb;
         pixel = index - out_start[field];
         stripe = 0;
         first = 0;
-        span = 8 * blocks - 4;
-        while (span > 0 && pixel >= span * height) begin
-            pixel -= span * height;
+        span = 8 * blocks_of[field] - 4;
+        while (span > 0 && pixel >= span * height_of[field]) begin
+            pixel -= span * height_of[field];
             first += span;
             stripe++;
-            span = (width - first > 8 * blocks + 4) ? 8 * blocks : width - first;
+            span = next_stripe(field, first);
         end
         if (span <= 0) begin
             return $sformatf("field %0d, past the last stripe", field);
@@ -326,17 +336,39 @@ module frc_tb;
                          beat[33], beat[32], beat[31:0], beat[9:0], beat[19:10]);
     endfunction
 
-    function automatic int stripe_count();
+    // Width of the stripe of field k that starts at column first
+    function automatic int next_stripe(input int k, input int first);
+        return (width_of[k] - first > 8 * blocks_of[k] + 4) ? 8 * blocks_of[k] : width_of[k] - first;
+    endfunction
+
+    function automatic int stripe_count(input int k);
         int first;
         int count;
 
-        first = 8 * blocks - 4;
+        first = 8 * blocks_of[k] - 4;
         count = 1;
-        while (first < width) begin
-            first += (width - first > 8 * blocks + 4) ? 8 * blocks : width - first;
+        while (first < width_of[k]) begin
+            first += next_stripe(k, first);
             count++;
         end
         return count;
+    endfunction
+
+    function automatic int last_stripe_width(input int k);
+        int first;
+        int span;
+
+        first = 0;
+        span = 8 * blocks_of[k] - 4;
+        while (first + span < width_of[k]) begin
+            first += span;
+            span = next_stripe(k, first);
+        end
+        return span;
+    endfunction
+
+    function automatic logic [31:0] field_size(input int k);
+        return {6'd0, 10'(height_of[k]), 4'd0, 12'(width_of[k])};
     endfunction
 
     // Failure
@@ -927,13 +959,11 @@ module frc_tb;
         expect_register(REG_STRIPE_BLOCKS, STRIPE_BLOCKS_DEFAULT, '1, "STRIPE_BLOCKS after reset");
     endtask
 
-    task automatic program_geometry();
-        logic [31:0] size;
-        size = {6'd0, 10'(height), 4'd0, 12'(width)};
-        write_register(REG_FIELD_SIZE, size);
-        write_register(REG_STRIPE_BLOCKS, 32'(blocks));
-        expect_register(REG_FIELD_SIZE, size, '1, "FIELD_SIZE after programming");
-        expect_register(REG_STRIPE_BLOCKS, 32'(blocks), '1, "STRIPE_BLOCKS after programming");
+    task automatic program_geometry(input int k);
+        write_register(REG_FIELD_SIZE, field_size(k));
+        write_register(REG_STRIPE_BLOCKS, 32'(blocks_of[k]));
+        expect_register(REG_FIELD_SIZE, field_size(k), '1, "FIELD_SIZE after programming");
+        expect_register(REG_STRIPE_BLOCKS, 32'(blocks_of[k]), '1, "STRIPE_BLOCKS after programming");
     endtask
 
     // Read-only and unmapped addresses, unused bits, and a read beside a write
@@ -975,7 +1005,7 @@ module frc_tb;
         if (register_rules) begin
             check_register_rules();
         end
-        program_geometry();
+        program_geometry(0);
         load_table(table_of[0], 1'b0);
         cycle_limit = cycle + 100000 + 5 * out_start[field_count];
     endtask
@@ -998,7 +1028,8 @@ module frc_tb;
     // Coefficient burst
 
     // After 64 words the burst waits for a field to start, so that its next
-    // write must wait for that field to end.
+    // write must wait for that field to end. A vector beat beyond the header
+    // shows the start, because the first window beats are taken before it.
     event burst_go;
     int burst_table = 0;
     int burst_written = 0;
@@ -1010,7 +1041,7 @@ module frc_tb;
             @(burst_go);
             for (int word = 0; word < TABLE_WORDS; word++) begin
                 if (word == 64) begin
-                    while (fields_begun == 0) begin
+                    while (u_mv.position <= mv_start[0] + 1) begin
                         @(posedge clk);
                     end
                 end
@@ -1062,10 +1093,10 @@ module frc_tb;
         // With smooth vectors the block keeps one pixel per cycle after a
         // prefill of about 550 cycles per stripe. We allow 850 cycles per
         // stripe for the prefill, the field start and the pipeline.
-        allowed = out_start[1] + 850 * stripe_count();
+        allowed = out_start[1] + 850 * stripe_count(0);
         if (field_cycles > allowed) begin
             fail($sformatf("%0d cycles for %0d pixels in %0d stripes, over one cycle per pixel and 850 per stripe (%0d)",
-                           field_cycles, out_start[1], stripe_count(), allowed));
+                           field_cycles, out_start[1], stripe_count(0), allowed));
         end
 
         // The idle window leaves the gates time to close after the last pixel.
@@ -1097,23 +1128,70 @@ module frc_tb;
         $finish;
     endtask
 
-    // Core reset halfway through field 1, then field 1 again from its header
-    task automatic run_core_reset();
-        out_limit = out_start[field_count];
-        stream(0, field_count);
-        wait_output(out_start[1] + (out_start[2] - out_start[1]) / 2);
+    // Core reset
+
+    // rst_n falls alone, and the output checker moves on to field meet, where the streams must meet again.
+    task automatic assert_core_reset(input int meet);
         #3.1;
         rst_n = 1'b0;
-
-        // The beats on offer move after the reset and are dropped by the block.
         early_beat_checks = 1'b0;
-
-        // Sources keep what they offer, and then start again at field 1. A
-        // header or tuser beat on offer is replaced at once, since the block
-        // would take it as the start of a field.
         @(posedge clk);
         #1;
-        out_position = out_start[1];
+        out_position = out_start[meet];
+        fields_begun = meet;
+        fields_done = meet;
+    endtask
+
+    task automatic release_core_reset();
+        logic [31:0] value;
+
+        repeat (4) @(posedge ctl_clk);
+        read_register(REG_STATUS, value);
+        if (value[2] !== 1'b1) begin
+            fail($sformatf("STATUS %08h does not show CORE_IN_RESET during a core reset", value));
+        end
+        idle(24);
+        #3.1;
+        rst_n = 1'b1;
+    endtask
+
+    function automatic string source_state(input string stream, input int position, input int starts [MAX_FIELDS + 1]);
+        int field;
+        field = field_of(position, starts);
+        return $sformatf("%s at beat %0d of field %0d (number %0d)", stream, position - starts[field], field,
+                         number_of[field]);
+    endfunction
+
+    task automatic show_sources(input string when);
+        $display("frc_tb: %s: %s, %s, %s", when, source_state("mv", u_mv.position, mv_start),
+                 source_state("cur", u_cur.position, cur_start), source_state("prv", u_prv.position, prv_start));
+    endtask
+
+    // The streams meet at field meet: its output is checked whole, and FIELD_COUNT then shows this one field.
+    task automatic expect_meeting(input int meet);
+        wait_output(out_start[meet + 1]);
+        expect_status(0, -1, 1, $sformatf("STATUS after field %0d, where the streams met", meet));
+        $display("frc_tb: streams met at field %0d (number %0d), cycle %0d", meet, number_of[meet], cycle);
+    endtask
+
+    // Field 1 is sent again by all three sources after a reset in its middle. Then the sources carry
+    // on through resets with the fields they were sending, and the field numbers decide where the
+    // streams meet: after field 2 (windows still in it) and field 5 (windows at the first beat of
+    // field 6), both with the next header taken, and in field 8, where the current window stream
+    // then skips field 9 and the previous window stream repeats field 8.
+    task automatic run_core_reset();
+        if (field_count != 12) begin
+            fail($sformatf("the core_reset run needs 12 fields, the case has %0d", field_count));
+        end
+        out_limit = out_start[field_count];
+        stream(0, field_count);
+
+        // Sources start again at field 1
+        wait_output(out_start[1] + (out_start[2] - out_start[1]) / 2);
+        assert_core_reset(1);
+
+        // The sources keep the beats they offer through the reset. A header or tuser beat on offer is
+        // replaced at once, since the block would take it as the start of a field.
         u_mv.restart_position = mv_start[1];
         u_mv.restart_at_once = u_mv.valid && u_mv.data[32];
         u_mv.restart_due = 1'b1;
@@ -1123,32 +1201,72 @@ module frc_tb;
         u_prv.restart_position = prv_start[1];
         u_prv.restart_at_once = u_prv.valid && u_prv.data[65];
         u_prv.restart_due = 1'b1;
-
-        begin
-            logic [31:0] value;
-            repeat (4) @(posedge ctl_clk);
-            read_register(REG_STATUS, value);
-            if (value[2] !== 1'b1) begin
-                fail($sformatf("STATUS %08h does not show CORE_IN_RESET during a core reset", value));
-            end
-        end
-        idle(24);
-        #3.1;
-        rst_n = 1'b1;
+        release_core_reset();
         while (u_mv.restart_due || u_cur.restart_due || u_prv.restart_due) begin
             @(posedge clk);
         end
         @(posedge clk);
         early_beat_checks = 1'b1;
+        expect_meeting(1);
 
-        expect_register(REG_FIELD_SIZE, {6'd0, 10'(height), 4'd0, 12'(width)}, '1, "FIELD_SIZE after a core reset");
-        expect_register(REG_STRIPE_BLOCKS, 32'(blocks), '1, "STRIPE_BLOCKS after a core reset");
-        foreach (sample_entries[i]) begin
-            expect_coef(loaded_table, 3 * sample_entries[i] + i % 3, "after a core reset");
+        // Four lines into the last stripe of field 2, header 3 taken, windows inside field 2
+        wait_output(out_start[3] - last_stripe_width(2) * (height_of[2] - 4));
+        if (u_mv.position <= mv_start[3]) begin
+            fail("the header of field 3 was not taken during the last stripe of field 2");
         end
+        if (u_cur.position >= cur_start[3] || u_prv.position >= prv_start[3]) begin
+            $display("frc_tb: note: a window stream of field 2 is complete four lines into its last stripe");
+        end
+        show_sources("core reset in field 2");
+        assert_core_reset(4);
+        release_core_reset();
+        early_beat_checks = 1'b1;
+        expect_meeting(4);
+
+        // Thirty pixels before the end of field 5, header 6 taken, windows at the first beat of field 6
+        wait_output(out_start[6] - 30);
+        if (u_mv.position <= mv_start[6]) begin
+            fail("the header of field 6 was not taken during field 5");
+        end
+        if (u_cur.position != cur_start[6] || u_prv.position != prv_start[6]) begin
+            show_sources("30 pixels before the end of field 5");
+            fail("the window streams are not at the first beat of field 6 thirty pixels before the end of field 5");
+        end
+        show_sources("core reset at the end of field 5");
+        assert_core_reset(7);
+        release_core_reset();
+        early_beat_checks = 1'b1;
+        expect_meeting(7);
+
+        // Halfway through field 8: s_cur skips field 9 (the header of field 9 is then behind), and
+        // s_prv sends field 8 again whole (it is then behind the header)
+        wait_output(out_start[8] + (out_start[9] - out_start[8]) / 2);
+        if (u_cur.position >= cur_start[9] || u_prv.position >= prv_start[9]) begin
+            show_sources("halfway through field 8");
+            fail("a window stream has left field 8 halfway through its output");
+        end
+        show_sources("core reset in field 8");
+        assert_core_reset(10);
+        u_cur.jump_from = cur_start[9];
+        u_cur.jump_to = cur_start[10];
+        u_prv.jump_from = prv_start[9];
+        u_prv.jump_to = prv_start[8];
+        release_core_reset();
+        early_beat_checks = 1'b1;
+        expect_meeting(10);
+
+        // Coefficient reads wait for the end of a field, so the kept registers and table are read last.
         wait_output(out_start[field_count]);
-        finish_run(field_count - 1);
+        expect_register(REG_FIELD_SIZE, field_size(0), '1, "FIELD_SIZE after core resets");
+        expect_register(REG_STRIPE_BLOCKS, 32'(blocks), '1, "STRIPE_BLOCKS after core resets");
+        foreach (sample_entries[i]) begin
+            expect_coef(loaded_table, 3 * sample_entries[i] + i % 3, "after core resets");
+        end
+        finish_run(2);
     endtask
+
+    // FIELD_COUNT due at the end of a field in the ctl_reset sweep
+    int expected_count = 0;
 
     // Control reset during a coefficient write burst, while field 0 streams.
     // The burst writes field 0's own table again, so the words written before
@@ -1190,12 +1308,104 @@ module frc_tb;
         wait_output(out_start[1]);
         check_defaults();
         expect_status(0, 0, 1, "STATUS after field 0");
-        program_geometry();
+        program_geometry(1);
         load_table(table_of[1], 1'b1);
         out_limit = out_start[2];
         stream(1, 2);
         wait_output(out_start[2]);
-        finish_run(2);
+
+        expected_count = 2;
+        for (int k = 2; k < field_count; k++) begin
+            sweep_field(k, k - 3);
+        end
+        finish_run(expected_count);
+    endtask
+
+    // Control reset near the configuration copy of field k, offset cycles after the edge that takes
+    // its header. The field either starts with the geometry programmed before the reset, which a
+    // vector beat beyond the header shows by the end of the reset, or it must wait. It then gets a
+    // core reset before the control domain leaves reset, and is sent again with the geometry
+    // programmed once more.
+    task automatic sweep_field(input int k, input int offset);
+        int accept_cycle;
+        int reset_cycle;
+        bit started;
+
+        if (u_mv.position != mv_start[k] || width_of[k] != width_of[1] || height_of[k] != height_of[1] ||
+            blocks_of[k] != blocks_of[1]) begin
+            fail($sformatf("field %0d does not follow on with the geometry of field 1", k));
+        end
+        idle(50);
+        out_limit = out_start[k + 1];
+        u_cur.stop = cur_start[k + 1];
+        u_prv.stop = prv_start[k + 1];
+        idle(20);
+
+        // The header is offered at the next edge and taken at the one after.
+        @(posedge clk);
+        #1;
+        u_mv.stop = mv_start[k + 1];
+        reset_cycle = -1;
+        if (offset < 0) begin
+            @(posedge clk);
+            #1;
+            ctl_rst_n = 1'b0;
+            reset_cycle = cycle;
+        end
+        while (u_mv.position <= mv_start[k]) begin
+            @(posedge clk);
+            #1;
+        end
+        accept_cycle = cycle;
+        if (offset >= 0) begin
+            repeat (offset) @(posedge clk);
+            #1;
+            ctl_rst_n = 1'b0;
+            reset_cycle = cycle;
+        end
+
+        idle(100);
+        started = u_mv.position > mv_start[k] + 1;
+        $display("frc_tb: field %0d: control reset %0d cycles after the header's edge, %s", k,
+                 reset_cycle - accept_cycle, started ? "field started" : "field held back");
+        if (started) begin
+            @(posedge ctl_clk);
+            #5;
+            ctl_rst_n = 1'b1;
+            wait_output(out_start[k + 1]);
+            expected_count++;
+            check_defaults();
+        end else begin
+            // Field k again from its header, after a core reset that drops what the block holds
+            #3.1;
+            rst_n = 1'b0;
+            @(posedge clk);
+            #1;
+            expected_count = 0;
+            u_mv.restart_position = mv_start[k];
+            u_mv.restart_at_once = 1'b1;
+            u_mv.restart_due = 1'b1;
+            u_cur.restart_position = cur_start[k];
+            u_cur.restart_at_once = 1'b1;
+            u_cur.restart_due = 1'b1;
+            u_prv.restart_position = prv_start[k];
+            u_prv.restart_at_once = 1'b1;
+            u_prv.restart_due = 1'b1;
+            idle(24);
+            @(posedge ctl_clk);
+            #5;
+            ctl_rst_n = 1'b1;
+            check_defaults();
+            program_geometry(k);
+            #3.1;
+            rst_n = 1'b1;
+            wait_output(out_start[k + 1]);
+            expected_count++;
+        end
+        expect_status(0, 0, expected_count, $sformatf("STATUS after field %0d", k));
+        if (k + 1 < field_count) begin
+            program_geometry(k + 1);
+        end
     endtask
 
     // Field 1's header held during field 0, field 1's data after an idle gap,
@@ -1210,6 +1420,12 @@ module frc_tb;
             fail("the header of field 1 was not taken during field 0");
         end
         idle(1500);
+        expect_status(0, 0, 1, "STATUS while field 1 waits for its windows");
+
+        // The first window beats let field 1 start, and it then waits for its vectors.
+        u_cur.stop = cur_start[1] + 1;
+        u_prv.stop = prv_start[1] + 1;
+        idle(200);
         expect_status(0, 1, 1, "STATUS while field 1 waits for its vectors");
         u_mv.stop = mv_start[2];
         u_cur.stop = cur_start[2];
@@ -1225,6 +1441,56 @@ module frc_tb;
         idle(800);
         out_limit = out_start[3];
         stream(2, 3);
+        wait_output(out_start[3]);
+        finish_run(3);
+    endtask
+
+    // Field 1's geometry written during field 0 after its header was taken, and field 2's
+    // geometry written between TABLE_LOAD and its clearing while field 2 waits
+    task automatic run_geometry_change();
+        logic [31:0] value;
+
+        if (field_count != 3) begin
+            fail($sformatf("the geometry_change run needs 3 fields, the case has %0d", field_count));
+        end
+        out_limit = out_start[2];
+        u_mv.stop = mv_start[1] + 1;
+        u_cur.stop = cur_start[1];
+        u_prv.stop = prv_start[1];
+        while (u_mv.position <= mv_start[1] && out_position < out_start[1]) begin
+            @(posedge clk);
+        end
+        if (out_position >= out_start[1] - PIXELS_INSIDE) begin
+            fail("the header of field 1 was not taken during field 0");
+        end
+        write_register(REG_FIELD_SIZE, field_size(1));
+        write_register(REG_STRIPE_BLOCKS, 32'(blocks_of[1]));
+        if (out_position >= out_start[1] - PIXELS_INSIDE) begin
+            fail("the geometry of field 1 was written after field 0 had ended");
+        end
+        $display("frc_tb: geometry of field 1 written with %0d pixels of field 0 to come, cycle %0d",
+                 out_start[1] - out_position, cycle);
+        expect_register(REG_FIELD_SIZE, field_size(1), '1, "FIELD_SIZE written during field 0");
+        expect_register(REG_STRIPE_BLOCKS, 32'(blocks_of[1]), '1, "STRIPE_BLOCKS written during field 0");
+        u_mv.stop = mv_start[3];
+        u_cur.stop = cur_start[3];
+        u_prv.stop = prv_start[3];
+
+        // Documented procedure for field 2
+        wait_output(out_start[1] + (out_start[2] - out_start[1]) / 4);
+        write_register(REG_CTRL, 32'h1);
+        do begin
+            read_register(REG_STATUS, value);
+        end while (value[0] !== 1'b1);
+        if (value[1] !== 1'b0 || value[31:16] !== 16'd2) begin
+            fail($sformatf("STATUS %08h when the table is writable, expected no field active and a FIELD_COUNT of 2", value));
+        end
+        if (u_mv.position <= mv_start[2]) begin
+            fail("the header of field 2 was not taken before field 1 ended");
+        end
+        program_geometry(2);
+        write_register(REG_CTRL, 32'h0);
+        out_limit = out_start[3];
         wait_output(out_start[3]);
         finish_run(3);
     endtask
@@ -1258,7 +1524,8 @@ module frc_tb;
                 ready_low_percent = 30;
                 axi_slow = 1'b1;
             end
-            "clamps", "table_reload", "early_header_idle", "stripe_edges", "odd_width", "stripe_caches": ;
+            "clamps", "table_reload", "early_header_idle", "stripe_edges", "odd_width", "stripe_caches",
+            "geometry_change": ;
             "hd1080i": cycle_limit = 1400000;
             default: begin
                 $display("BENCH FAIL %s: unknown run", test_name);
@@ -1275,6 +1542,7 @@ module frc_tb;
             "core_reset": run_core_reset();
             "ctl_reset": run_ctl_reset();
             "early_header_idle": run_early_header_idle();
+            "geometry_change": run_geometry_change();
             default: run_fields();
         endcase
     end

@@ -20,6 +20,8 @@ module frc_tb_source #(
     int restart_position = 0;
     bit restart_due = 1'b0;
     bit restart_at_once = 1'b0;
+    int jump_from = -1;
+    int jump_to = 0;
 
     initial begin
         valid = 1'b0;
@@ -46,6 +48,12 @@ module frc_tb_source #(
             restart_due = 1'b0;
             restart_at_once = 1'b0;
             free = 1'b1;
+        end
+
+        // A jump at a field start skips or repeats fields, as a source does after its own restart
+        if (free && position == jump_from) begin
+            position = jump_to;
+            jump_from = -1;
         end
 
         if (free) begin

@@ -12,7 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 RUNS = ["workload", "core_reset", "ctl_reset", "out_backpressure", "clamps",
-        "table_reload", "early_header_idle", "stripe_edges", "odd_width", "stripe_caches", "random_stalls"]
+        "table_reload", "early_header_idle", "stripe_edges", "odd_width", "stripe_caches", "random_stalls",
+        "geometry_change"]
 
 
 def design_files():
