@@ -5,7 +5,8 @@ The plan for the sky130 block was reviewed before design work by working
 concrete cases through it: ordinary operation, limits with errors and mode
 changes, and the area and timing budgets. The table keeps each finding with the
 case that broke the plan, its severity, the fix now in the specification, and
-the test or run that covers it. Bench runs are those of the top-level
+the test or run that covers it. R11 to R14 came from a second reading of the
+plan after the first routed layout. Bench runs are those of the top-level
 testbench. The status of each covering test is given in the README's results
 table.
 
@@ -119,6 +120,52 @@ table.
      - Sign-off timing in ``func`` at ss, tt and ff on the routed layout
        (run record of the 30% layout), with the paths between the domains
        timed against the window.
+
+   * - R11
+     - A core reset alone, late in field N, drops header N+1, which the vector
+       link had already delivered. The vector intake then discards the
+       vectors of N+1 and takes header N+2, while the window intakes restart
+       at the first beat of N+1. Every later field filters the windows of one
+       field with the vectors, phase and parity of the next, and all
+       handshakes stay legal.
+     - high
+     - Field numbers in the header and in the first beat of each window. The
+       window intakes hold their first beat between fields, a field starts
+       only when the three numbers agree, and a stream that is behind drops
+       its field.
+     - Bench run ``core_reset`` (sources that carry on through the reset, a
+       window stream that skips and one that repeats a field, a header
+       behind the windows).
+   * - R12
+     - Block vectors that alternate between -8 and +8 pixels from one block
+       column to the next are legal, but on the rising spans each of the four
+       previous lines needs a new beat for every pixel. With previous-field
+       reads on port B only, that is 2 cycles per pixel there and about 1.56
+       million cycles for a 1080i field.
+     - high
+     - Previous-field reads on port A as well, for a second read that a pixel
+       needs at once, ahead of a pending write. The specification states the
+       vector differences at which the block keeps its field slot.
+     - The stress fields of the whole-field check (verification checks).
+   * - R13
+     - A control reset that asserts just before the edge at which the core
+       copies the geometry clears the registers at once, while the core still
+       sees the control domain as alive for two more edges. The copy can hold
+       a mixture of old and default bits, such as a stripe size of 14.
+     - medium
+     - The copy goes to a staging register and is used only if the
+       synchronized flag stays high for three more cycles.
+     - Bench run ``ctl_reset`` (the control reset swept around the start of a
+       field).
+   * - R14
+     - A header taken early leaves open which geometry its field uses when
+       software writes the registers in between, and whether the vector
+       intake and the sequencer agree on it.
+     - low
+     - Every unit already used the one copy taken at the field start. The
+       interface description now says that a write is used from the next field
+       start, and how to change the geometry at a known field.
+     - Bench run ``geometry_change``.
 
 Two smaller corrections were made without a number. The outline at 46% is
 3.54 mm² (2.38 x 1.49 mm), and the tap word runs along channel 1 rather than

@@ -383,9 +383,14 @@ a core reset.
 The pair rule puts neighbouring beats of a line in different pairs, and
 neighbouring lines start in different pairs, so the four previous lines of a
 pixel, which cross a beat boundary on the same pixel, split two to each pair.
-Queue writes use port A. Current-field reads use port B, and port A for a read that is needed at once,
-which then takes precedence over a pending write. Previous-field reads use
-port B only.
+Queue writes use port A. Current-field reads use port B, and port A for a read
+that is needed at once, which then takes precedence over a pending write.
+Previous-field reads use port B of each pair, and port A of the pair for a
+second read that the pixel needs, so a pixel can issue with up to two needed
+reads in each pair. That port A read goes ahead of a pending write only when the
+pixel issues in the same cycle. While the pixel waits, the write goes first,
+because on narrow stripes the intake rather than the reads limits the rate.
+Port A of a pair with no pending write also takes a prefetch.
 
 A slot is freed when no later pixel can use its line. At output line ``y`` the
 current lines below ``y - 1`` and the previous lines below ``y - 8`` are freed,
@@ -406,13 +411,64 @@ write. The caches are cleared when the last pixel of a stripe issues.
 Throughput
 ~~~~~~~~~~
 
-One pixel per cycle holds while each line needs at most one new beat in any
-three pixels. This is the case when the horizontal displacement changes by less
-than four quarter pixels from one pixel to the next and the previous-field lines
-stay the same over three pixels, which a smooth vector field gives. Where
+One pixel per cycle holds while the reads that a pixel needs fit the ports:
+one current-field beat on port B (port A takes a second), and up to two
+previous-field beats in each pair. A smooth vector field needs far less,
+because each line then needs a new beat only every three pixels. Where
 neighbouring block vectors differ more, the front end stalls for each read that
 does not fit. Each stripe also needs a prefill of about ten previous-field
-lines (about 550 cycles at ``n = 12``) before its first pixel.
+lines (about 550 cycles at ``n = 12``) before its first pixel, and each stripe
+line waits one cycle at its start, because its four current lines need their
+first beat from one macro pair.
+
+The limit lies in the blend's slope. When the scaled horizontal displacement
+rises by ``d`` pixels per output pixel, the previous-field samples move
+``d + 1`` columns per pixel, and each of the four previous lines needs
+``(d + 1) / 3`` new beats per pixel. With four read ports for the previous
+field, which also carry its writes, a slope of 2 (neighbouring block columns 16
+pixels apart) still runs at one pixel per cycle, and a slope of 3 (24 pixels
+apart) costs a few stalls per rising span. From a slope of 4 the reads exceed
+the ports, and no arbitration over these macros can keep one pixel per cycle.
+The vertical component only changes which lines are read, and a field whose
+vertical displacements alternate across the whole clamp (12 lines between
+neighbouring block columns) keeps one pixel per cycle.
+
+.. list-table:: 1080i fields with alternating block vectors (1920 x 540, ``n = 12``, one field each)
+   :header-rows: 1
+
+   * - block vectors, scaled
+     - slope of the rising spans
+     - cycles
+   * - smooth (case ``hd1080i``)
+     - under 1 quarter pixel
+     - 1,048,409
+   * - horizontal -4 and +4 pixels
+     - 1
+     - 1,048,088
+   * - horizontal -8 and +8 pixels
+     - 2
+     - 1,048,088
+   * - horizontal -12 and +12 pixels
+     - 3
+     - 1,208,457
+   * - horizontal -16 and +16 pixels
+     - 4
+     - 1,482,978
+   * - horizontal -32 and +32 pixels
+     - 8
+     - 1,634,963
+   * - vertical -6 and +6 lines
+     - 0
+     - 1,048,088
+   * - horizontal -8 and +8 pixels, vertical -6 and +6 lines
+     - 2
+     - 1,091,013
+
+A field fits its 1.25 million cycles at 60 fields per second while neighbouring
+block vectors differ by at most 24 pixels horizontally after scaling, at any
+vertical difference within the clamp. Larger differences over a whole field do
+not fit with the six queue macros. Such differences at an object edge cost a
+few stalls each and are absorbed by the margin of about 200,000 cycles.
 
 Coefficient access
 ------------------

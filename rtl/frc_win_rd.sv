@@ -3,7 +3,8 @@
 // reads a pixel needs and then to prefetches, and issues the pixel once every beat is cached
 // or read in that cycle. The shadow is written at grant time and the cache data three cycles
 // later from the read registers, so a pixel's select in P3 needs no tag compare. P0 also owns
-// line residency, slot release, the output credit and the current-field port A.
+// line residency, slot release, the output credit and port A of every queue pair, which reads
+// a second needed beat ahead of a pending write.
 module frc_win_rd #(
     parameter int TAPS_PER_FIELD = 4
 ) (
@@ -215,39 +216,49 @@ module frc_win_rd #(
     logic [N-1:0]  cur_a_grant;
     logic          cur_ok;
     logic [N-1:0]  prv_need_first [2];
-    logic [N-1:0]  prv_grant [2];
+    logic [N-1:0]  prv_need_rest [2];
+    logic [N-1:0]  prv_b_grant [2];
+    logic [N-1:0]  prv_prefetch_rest1 [2];
+    logic [N-1:0]  prv_prefetch_rest2 [2];
+    logic [N-1:0]  prv_a_grant [2];
+    logic [N-1:0]  prv_a_read;
     logic          prv_ok;
     logic          issue;
 
     logic [8:0]    cur_b_addr_d;
     logic [8:0]    cur_a_addr_d;
-    logic [8:0]    prv_addr_d [2];
+    logic [8:0]    prv_b_addr_d [2];
+    logic [8:0]    prv_a_addr_d [2];
 
     logic [T-1:0]  cur_src_b;
     logic [T-1:0]  cur_src_a;
     logic [T-1:0]  prv_src_a;
     logic [T-1:0]  prv_src_b;
+    logic [T-1:0]  prv_port_a;
+    logic [T-1:0]  prv_port_b;
     logic [T-1:0]  prv_pair_a;
     logic [2:0]    prv_onehot_a;
     logic [2:0]    prv_onehot_b;
 
     logic [4:0]    in_flight;
 
-    // Cache fill tags, P1 to P3 (cur B, cur A, pair 0, pair 1)
-    logic [3:0]    p1_fill;
-    logic [3:0]    p1_fill_index [4];
-    logic [3:0]    p2_fill;
-    logic [3:0]    p2_fill_index [4];
-    logic [3:0]    p3_fill;
-    logic [3:0]    p3_fill_index [4];
+    // Cache fill tags, P1 to P3 (cur B, cur A, pair 0 B, pair 1 B, pair 0 A, pair 1 A)
+    logic [5:0]    p1_fill;
+    logic [3:0]    p1_fill_index [6];
+    logic [5:0]    p2_fill;
+    logic [3:0]    p2_fill_index [6];
+    logic [5:0]    p3_fill;
+    logic [3:0]    p3_fill_index [6];
 
     // Read registers at the macro pins
     logic [29:0]   p3_cur_b_y;
     logic [29:0]   p3_cur_b_c;
     logic [29:0]   p3_cur_a_y;
     logic [29:0]   p3_cur_a_c;
-    logic [29:0]   p3_prv_y [2];
-    logic [29:0]   p3_prv_c [2];
+    logic [29:0]   p3_prv_b_y [2];
+    logic [29:0]   p3_prv_b_c [2];
+    logic [29:0]   p3_prv_a_y [2];
+    logic [29:0]   p3_prv_a_c [2];
 
     // Plan, P1 to P3
     typedef struct packed {
@@ -261,6 +272,8 @@ module frc_win_rd #(
         logic [1:0]    cur_pos;
         logic [T-1:0]  prv_src_a;
         logic [T-1:0]  prv_src_b;
+        logic [T-1:0]  prv_port_a;
+        logic [T-1:0]  prv_port_b;
         logic [T-1:0]  prv_pair_a;
         logic [2*T-1:0] prv_cache;
         logic [1:0]    prv_entry_a;
@@ -346,17 +359,40 @@ module frc_win_rd #(
         prv_ok = 1'b1;
         for (int p = 0; p < 2; p++) begin
             prv_need_first[p] = lowest(prv_need[p]);
+            prv_need_rest[p] = prv_need[p] & ~prv_need_first[p];
             if (!go) begin
-                prv_grant[p] = '0;
+                prv_b_grant[p] = '0;
             end else if (|prv_need[p]) begin
-                prv_grant[p] = prv_need_first[p];
+                prv_b_grant[p] = prv_need_first[p];
             end else if (|prv_prefetch1[p]) begin
-                prv_grant[p] = lowest(prv_prefetch1[p]);
+                prv_b_grant[p] = lowest(prv_prefetch1[p]);
             end else begin
-                prv_grant[p] = lowest(prv_prefetch2[p]);
+                prv_b_grant[p] = lowest(prv_prefetch2[p]);
             end
-            prv_ok = prv_ok & ((prv_need[p] & ~prv_need_first[p]) == '0);
+            prv_ok = prv_ok & ((prv_need_rest[p] & ~lowest(prv_need_rest[p])) == '0);
         end
+    end
+
+    // Port A of a pair takes a second needed read, else a prefetch while no write waits. A
+    // pending write yields only to a read that lets the pixel issue in this cycle. In a stall it
+    // goes first, because the intake rather than the read side limits narrow stripes.
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            prv_prefetch_rest1[p] = prv_prefetch1[p] & ~prv_b_grant[p];
+            prv_prefetch_rest2[p] = prv_prefetch2[p] & ~prv_b_grant[p];
+            if (!go | (prv_wr_en[p] & ~issue)) begin
+                prv_a_grant[p] = '0;
+            end else if (|prv_need_rest[p]) begin
+                prv_a_grant[p] = lowest(prv_need_rest[p]);
+            end else if (prv_wr_en[p]) begin
+                prv_a_grant[p] = '0;
+            end else if (|prv_prefetch_rest1[p]) begin
+                prv_a_grant[p] = lowest(prv_prefetch_rest1[p]);
+            end else begin
+                prv_a_grant[p] = lowest(prv_prefetch_rest2[p]);
+            end
+        end
+        prv_a_read = prv_a_grant[0] | prv_a_grant[1];
     end
 
     // The P0 registers run on the front clock. A pixel issued while that gate is closed would
@@ -364,6 +400,7 @@ module frc_win_rd #(
     assign issue = go & cur_ok & prv_ok & credit & front_open;
     assign p0_issue = issue;
     assign wr_ack = wr_valid & ~(|cur_a_grant);
+    assign prv_wr_ack = (prv_wr_en[0] & ~(|prv_a_grant[0])) | (prv_wr_en[1] & ~(|prv_a_grant[1]));
 
     // Shadow tags follow the grants. Line numbers restart in the next stripe, so the last pixel
     // of a stripe clears them.
@@ -376,7 +413,7 @@ module frc_win_rd #(
             prv_tag_valid <= '0;
         end else begin
             cur_tag_valid <= cur_tag_valid | cur_b_grant | cur_a_grant;
-            prv_tag_valid <= prv_tag_valid | prv_grant[0] | prv_grant[1];
+            prv_tag_valid <= prv_tag_valid | prv_b_grant[0] | prv_b_grant[1] | prv_a_read;
         end
     end
 
@@ -387,7 +424,7 @@ module frc_win_rd #(
                     cur_tag_line[3*c+e] <= p0_cur_line[10*c +: 10];
                     cur_tag_beat[3*c+e] <= p0_cur_beat[6*e +: 6];
                 end
-                if (prv_grant[0][3*c+e] | prv_grant[1][3*c+e]) begin
+                if (prv_b_grant[0][3*c+e] | prv_b_grant[1][3*c+e] | prv_a_read[3*c+e]) begin
                     prv_tag_line[3*c+e] <= p0_prv_line[10*c +: 10];
                     prv_tag_beat[3*c+e] <= p0_prv_beat[6*e +: 6];
                 end
@@ -400,13 +437,17 @@ module frc_win_rd #(
     always_comb begin
         cur_b_addr_d = '0;
         cur_a_addr_d = '0;
-        prv_addr_d[0] = '0;
-        prv_addr_d[1] = '0;
+        for (int p = 0; p < 2; p++) begin
+            prv_b_addr_d[p] = '0;
+            prv_a_addr_d[p] = '0;
+        end
         for (int k = 0; k < N; k++) begin
             cur_b_addr_d = cur_b_addr_d | (cur_b_grant[k] ? cur_addr[k] : 9'd0);
             cur_a_addr_d = cur_a_addr_d | (cur_a_grant[k] ? cur_addr[k] : 9'd0);
-            prv_addr_d[0] = prv_addr_d[0] | (prv_grant[0][k] ? prv_addr[k] : 9'd0);
-            prv_addr_d[1] = prv_addr_d[1] | (prv_grant[1][k] ? prv_addr[k] : 9'd0);
+            for (int p = 0; p < 2; p++) begin
+                prv_b_addr_d[p] = prv_b_addr_d[p] | (prv_b_grant[p][k] ? prv_addr[k] : 9'd0);
+                prv_a_addr_d[p] = prv_a_addr_d[p] | (prv_a_grant[p][k] ? prv_addr[k] : 9'd0);
+            end
         end
     end
 
@@ -419,22 +460,26 @@ module frc_win_rd #(
             cur_src_a[c] = |cur_a_grant[3*c +: 3];
             prv_src_a[c] = |(prv_miss[3*c +: 3] & prv_onehot_a);
             prv_src_b[c] = |(prv_miss[3*c +: 3] & prv_onehot_b);
+            prv_port_a[c] = |(prv_a_read[3*c +: 3] & prv_onehot_a);
+            prv_port_b[c] = |(prv_a_read[3*c +: 3] & prv_onehot_b);
             prv_pair_a[c] = |(p0_prv_pair[3*c +: 3] & prv_onehot_a);
         end
     end
 
-    // P1: queue ports, coefficient address, plan. A needed read takes port A ahead of a pending
-    // write. The release reaches the intake a cycle after issue and the intake's ready is
-    // registered, so a freed slot is written well after the last read of its old line.
+    // P1: queue ports, coefficient address, plan. The release reaches the intake a cycle after
+    // issue and the intake's ready is registered, so a freed slot is written well after the last
+    // read of its old line.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cur_b_en <= 1'b0;
             cur_a_en <= 1'b0;
             prv0_b_en <= 1'b0;
             prv1_b_en <= 1'b0;
-            p1_fill <= 4'd0;
-            p2_fill <= 4'd0;
-            p3_fill <= 4'd0;
+            prv0_a_en <= 1'b0;
+            prv1_a_en <= 1'b0;
+            p1_fill <= 6'd0;
+            p2_fill <= 6'd0;
+            p3_fill <= 6'd0;
             p1_valid <= 1'b0;
             p2_valid <= 1'b0;
             p3_valid <= 1'b0;
@@ -446,9 +491,12 @@ module frc_win_rd #(
         end else begin
             cur_b_en <= |cur_b_grant;
             cur_a_en <= (|cur_a_grant) | wr_valid;
-            prv0_b_en <= |prv_grant[0];
-            prv1_b_en <= |prv_grant[1];
-            p1_fill <= {|prv_grant[1], |prv_grant[0], |cur_a_grant, |cur_b_grant};
+            prv0_b_en <= |prv_b_grant[0];
+            prv1_b_en <= |prv_b_grant[1];
+            prv0_a_en <= (|prv_a_grant[0]) | prv_wr_en[0];
+            prv1_a_en <= (|prv_a_grant[1]) | prv_wr_en[1];
+            p1_fill <= {|prv_a_grant[1], |prv_a_grant[0], |prv_b_grant[1], |prv_b_grant[0],
+                        |cur_a_grant, |cur_b_grant};
             p2_fill <= p1_fill;
             p3_fill <= p2_fill;
             p1_valid <= issue;
@@ -466,8 +514,8 @@ module frc_win_rd #(
 
     always_ff @(posedge clk) begin
         cur_b_addr <= cur_b_addr_d;
-        prv0_b_addr <= prv_addr_d[0];
-        prv1_b_addr <= prv_addr_d[1];
+        prv0_b_addr <= prv_b_addr_d[0];
+        prv1_b_addr <= prv_b_addr_d[1];
         if (|cur_a_grant) begin
             cur_a_we <= 1'b0;
             cur_a_addr <= cur_a_addr_d;
@@ -477,11 +525,31 @@ module frc_win_rd #(
             cur_a_wdata_y <= wr_y;
             cur_a_wdata_c <= wr_c;
         end
+        if (|prv_a_grant[0]) begin
+            prv0_a_we <= 1'b0;
+            prv0_a_addr <= prv_a_addr_d[0];
+        end else if (prv_wr_en[0]) begin
+            prv0_a_we <= 1'b1;
+            prv0_a_addr <= prv_wr_addr;
+            prv0_a_wdata_y <= prv_wr_y;
+            prv0_a_wdata_c <= prv_wr_c;
+        end
+        if (|prv_a_grant[1]) begin
+            prv1_a_we <= 1'b0;
+            prv1_a_addr <= prv_a_addr_d[1];
+        end else if (prv_wr_en[1]) begin
+            prv1_a_we <= 1'b1;
+            prv1_a_addr <= prv_wr_addr;
+            prv1_a_wdata_y <= prv_wr_y;
+            prv1_a_wdata_c <= prv_wr_c;
+        end
 
         p1_fill_index[0] <= index_of(cur_b_grant);
         p1_fill_index[1] <= index_of(cur_a_grant);
-        p1_fill_index[2] <= index_of(prv_grant[0]);
-        p1_fill_index[3] <= index_of(prv_grant[1]);
+        p1_fill_index[2] <= index_of(prv_b_grant[0]);
+        p1_fill_index[3] <= index_of(prv_b_grant[1]);
+        p1_fill_index[4] <= index_of(prv_a_grant[0]);
+        p1_fill_index[5] <= index_of(prv_a_grant[1]);
         p2_fill_index <= p1_fill_index;
         p3_fill_index <= p2_fill_index;
 
@@ -498,6 +566,8 @@ module frc_win_rd #(
                 cur_pos: p0_cur_pos,
                 prv_src_a: prv_src_a,
                 prv_src_b: prv_src_b,
+                prv_port_a: prv_port_a,
+                prv_port_b: prv_port_b,
                 prv_pair_a: prv_pair_a,
                 prv_cache: p0_prv_cache,
                 prv_entry_a: p0_prv_entry_a,
@@ -522,12 +592,20 @@ module frc_win_rd #(
             p3_cur_a_c <= cur_a_rdata_c[29:0];
         end
         if (p2_fill[2]) begin
-            p3_prv_y[0] <= prv0_b_rdata_y[29:0];
-            p3_prv_c[0] <= prv0_b_rdata_c[29:0];
+            p3_prv_b_y[0] <= prv0_b_rdata_y[29:0];
+            p3_prv_b_c[0] <= prv0_b_rdata_c[29:0];
         end
         if (p2_fill[3]) begin
-            p3_prv_y[1] <= prv1_b_rdata_y[29:0];
-            p3_prv_c[1] <= prv1_b_rdata_c[29:0];
+            p3_prv_b_y[1] <= prv1_b_rdata_y[29:0];
+            p3_prv_b_c[1] <= prv1_b_rdata_c[29:0];
+        end
+        if (p2_fill[4]) begin
+            p3_prv_a_y[0] <= prv0_a_rdata_y[29:0];
+            p3_prv_a_c[0] <= prv0_a_rdata_c[29:0];
+        end
+        if (p2_fill[5]) begin
+            p3_prv_a_y[1] <= prv1_a_rdata_y[29:0];
+            p3_prv_a_c[1] <= prv1_a_rdata_c[29:0];
         end
     end
 
@@ -542,11 +620,17 @@ module frc_win_rd #(
                 cur_cache_c[k] <= p3_cur_a_c;
             end
             if (p3_fill[2] & (p3_fill_index[2] == 4'(k))) begin
-                prv_cache_y[k] <= p3_prv_y[0];
-                prv_cache_c[k] <= p3_prv_c[0];
+                prv_cache_y[k] <= p3_prv_b_y[0];
+                prv_cache_c[k] <= p3_prv_b_c[0];
             end else if (p3_fill[3] & (p3_fill_index[3] == 4'(k))) begin
-                prv_cache_y[k] <= p3_prv_y[1];
-                prv_cache_c[k] <= p3_prv_c[1];
+                prv_cache_y[k] <= p3_prv_b_y[1];
+                prv_cache_c[k] <= p3_prv_b_c[1];
+            end else if (p3_fill[4] & (p3_fill_index[4] == 4'(k))) begin
+                prv_cache_y[k] <= p3_prv_a_y[0];
+                prv_cache_c[k] <= p3_prv_a_c[0];
+            end else if (p3_fill[5] & (p3_fill_index[5] == 4'(k))) begin
+                prv_cache_y[k] <= p3_prv_a_y[1];
+                prv_cache_c[k] <= p3_prv_a_c[1];
             end
         end
     end
@@ -577,16 +661,22 @@ module frc_win_rd #(
             cur_y_by_cache[c] = sample_of_word(word_y, p3_plan.cur_pos);
             cur_c_by_cache[c] = sample_of_word(word_c, p3_plan.cur_pos);
 
-            if (p3_plan.prv_src_a[c]) begin
-                pair_y[29:0] = p3_prv_y[p3_plan.prv_pair_a[c]];
-                pair_c[29:0] = p3_prv_c[p3_plan.prv_pair_a[c]];
+            if (p3_plan.prv_src_a[c] & p3_plan.prv_port_a[c]) begin
+                pair_y[29:0] = p3_prv_a_y[p3_plan.prv_pair_a[c]];
+                pair_c[29:0] = p3_prv_a_c[p3_plan.prv_pair_a[c]];
+            end else if (p3_plan.prv_src_a[c]) begin
+                pair_y[29:0] = p3_prv_b_y[p3_plan.prv_pair_a[c]];
+                pair_c[29:0] = p3_prv_b_c[p3_plan.prv_pair_a[c]];
             end else begin
                 pair_y[29:0] = entry_of_cache({prv_cache_y[3*c+2], prv_cache_y[3*c+1], prv_cache_y[3*c]}, p3_plan.prv_entry_a);
                 pair_c[29:0] = entry_of_cache({prv_cache_c[3*c+2], prv_cache_c[3*c+1], prv_cache_c[3*c]}, p3_plan.prv_entry_a);
             end
-            if (p3_plan.prv_src_b[c]) begin
-                pair_y[59:30] = p3_prv_y[~p3_plan.prv_pair_a[c]];
-                pair_c[59:30] = p3_prv_c[~p3_plan.prv_pair_a[c]];
+            if (p3_plan.prv_src_b[c] & p3_plan.prv_port_b[c]) begin
+                pair_y[59:30] = p3_prv_a_y[~p3_plan.prv_pair_a[c]];
+                pair_c[59:30] = p3_prv_a_c[~p3_plan.prv_pair_a[c]];
+            end else if (p3_plan.prv_src_b[c]) begin
+                pair_y[59:30] = p3_prv_b_y[~p3_plan.prv_pair_a[c]];
+                pair_c[59:30] = p3_prv_b_c[~p3_plan.prv_pair_a[c]];
             end else begin
                 pair_y[59:30] = entry_of_cache({prv_cache_y[3*c+2], prv_cache_y[3*c+1], prv_cache_y[3*c]}, p3_plan.prv_entry_b);
                 pair_c[59:30] = entry_of_cache({prv_cache_c[3*c+2], prv_cache_c[3*c+1], prv_cache_c[3*c]}, p3_plan.prv_entry_b);
@@ -633,34 +723,6 @@ module frc_win_rd #(
             p4_eol <= p3_plan.eol;
             p4_sof <= p3_plan.sof;
             p4_eof <= p3_plan.eof;
-        end
-    end
-
-    // Previous-field writes, registered at port A of their pair
-    assign prv_wr_ack = |prv_wr_en;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            prv0_a_en <= 1'b0;
-            prv1_a_en <= 1'b0;
-        end else begin
-            prv0_a_en <= prv_wr_en[0];
-            prv1_a_en <= prv_wr_en[1];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        prv0_a_we <= 1'b1;
-        prv1_a_we <= 1'b1;
-        if (prv_wr_en[0]) begin
-            prv0_a_addr <= prv_wr_addr;
-            prv0_a_wdata_y <= prv_wr_y;
-            prv0_a_wdata_c <= prv_wr_c;
-        end
-        if (prv_wr_en[1]) begin
-            prv1_a_addr <= prv_wr_addr;
-            prv1_a_wdata_y <= prv_wr_y;
-            prv1_a_wdata_c <= prv_wr_c;
         end
     end
 
