@@ -382,8 +382,15 @@ check_port_clocks_fault:
 
 # A whole 1080i field through the RTL, in the testbench's own Verilator build
 
+# The stress fields are those whose block vectors differ by up to 24 pixels, which the specification says fit
+# the field slot (Throughput).
+STRESS_FIELDS = alt_h8 alt_h12 alt_v6 alt_h8_v6
+
 check_field:
 	python3 scripts/check_field.py --out $(CHECKS)/field
+	for name in $(STRESS_FIELDS); do \
+		python3 scripts/check_field.py --out $(CHECKS)/field_$$name --stress $$name || exit 1; \
+	done
 
 check_field_fault:
 	mkdir -p $(CHECKS)

@@ -123,7 +123,8 @@ module frc_win_in #(
     logic [11:0] accept_line_d;
     logic        capture_valid_d;
     logic        skid_valid_d;
-    logic [11:0] ring_used;
+    logic [11:0] ring_held;
+    logic        ring_room;
 
     // Port buffer. The ready for the next cycle assumes that a beat arrives whenever the port is
     // ready, so it never looks at the port itself.
@@ -186,7 +187,10 @@ module frc_win_in #(
     assign accept_line_d = accept_line + {11'd0, take & beat_last};
     assign capture_valid_d = take | (capture_valid & ~pop);
     assign skid_valid_d = skid_load | (skid_valid & ~wr_load);
-    assign ring_used = accept_line_d - lines_released;
+    // The line taken in this cycle is counted by the compare, not by the subtraction, so that the
+    // take decision stays off the carry chain.
+    assign ring_held = accept_line - lines_released;
+    assign ring_room = (take & beat_last) ? (ring_held < 12'(SLOTS - 1)) : (ring_held < 12'(SLOTS));
 
     // Beats of the field that the walk has still to take, counted only over the last two lines
     // of the last stripe. The port stops once the buffer holds all of them, so that no beat of
@@ -223,7 +227,7 @@ module frc_win_in #(
             if (pull) begin
                 read_index <= ~read_index;
             end
-            room_q <= (ring_used < 12'(SLOTS)) & ~(capture_valid_d & skid_valid_d);
+            room_q <= ring_room & ~(capture_valid_d & skid_valid_d);
             if (fld_start) begin
                 fld_pending <= 1'b1;
             end else if (start) begin

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""A whole 1080i field through the RTL: every output beat checked, and the field's cycles within bound."""
+"""A whole 1080i field through the RTL: every output beat checked, and the field's cycles within bound.
+
+The field is the smooth case hd1080i, or with --stress NAME one of the fields of model/gen_stress.py whose
+block vectors alternate from one block column to the next.
+"""
 
 import argparse
 import re
@@ -23,18 +27,24 @@ def case_words(path):
     return [int(line, 16) for line in Path(path).read_text().splitlines()[1:] if line.strip()]
 
 
-def fresh_case(cases):
+def fresh_case(cases, stress):
     """Write the case again when the model is newer than its expected output."""
+    if stress:
+        parent = cases / "stress"
+        cases = parent / stress
+        command = ["python3", "model/gen_stress.py", stress, "--out", str(parent)]
+    else:
+        command = ["python3", "model/gen_cases.py", CASE, "--out", str(cases)]
     folder = cases / CASE
     cases.mkdir(parents=True, exist_ok=True)
     expected = folder / "out.hex"
     sources = list((checks.ROOT / "model").glob("*.py"))
     if expected.exists() and all(expected.stat().st_mtime > source.stat().st_mtime for source in sources):
         return folder, 0.0
-    command = ["python3", "model/gen_cases.py", CASE, "--out", str(cases)]
-    status, text, seconds = checks.run(command, cases / ("%s.log" % CASE))
+    log = cases / ("%s.log" % (stress or CASE))
+    status, text, seconds = checks.run(command, log)
     if status != 0 or not all((folder / name).exists() for name in CASE_FILES):
-        checks.fail("the model could not write %s, see %s" % (folder, cases / ("%s.log" % CASE)))
+        checks.fail("the model could not write %s, see %s" % (folder, log))
     return folder, seconds
 
 
@@ -55,13 +65,14 @@ def main():
     parser.add_argument("--cases", type=Path, default=checks.ROOT / "build" / "cases", help="parent of the case folder")
     parser.add_argument("--out", type=Path, default=checks.ROOT / "build" / "checks" / "field", help="work folder")
     parser.add_argument("--no-build", action="store_true", help="reuse the testbench built in the work folder")
+    parser.add_argument("--stress", help="run this field of model/gen_stress.py instead of hd1080i")
     parser.add_argument("--corrupt-last-beat", action="store_true",
                         help="run on a copy of the case with the field's last expected beat changed")
     args = parser.parse_args()
 
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
-    folder, generated = fresh_case(args.cases.resolve())
+    folder, generated = fresh_case(args.cases.resolve(), args.stress)
     config = case_words(folder / "config.hex")
     width, height = config[0], config[1]
     field_beats = config[15] - config[10]
