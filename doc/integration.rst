@@ -85,6 +85,26 @@ The resets are asynchronous and active low, and each may be asserted alone.
 The block synchronizes their release, so a transfer may be offered from the
 first cycle after a reset input rises and is taken two to three cycles later.
 
+Sources
+-------
+
+The motion estimator and the frame store must number the fields modulo 16,
+with the same number in the header (``mv_data[15:12]``) and in the first beat of
+both windows (``tdata[63:60]``). The block starts a field only when the three
+numbers agree, and after a core reset alone it drops whatever stream is behind
+until they do (Pileus-FRC specification, Field numbers). Sources that send 0
+for every field still work, but then a core reset alone can pair the vectors
+of one field with the windows of another for good.
+
+Software changes the geometry between fields. A write while a field runs is
+used from the next field start, and the procedure with TABLE_LOAD in the
+interface description fixes the field at which a change applies.
+
+A 1080i field fits its slot at 60 fields per second while neighbouring block
+vectors differ by at most 24 pixels horizontally after scaling (Pileus-FRC
+specification, Throughput). A motion estimator that can deliver larger
+differences over much of a field must limit them, or the field overruns.
+
 Power
 -----
 

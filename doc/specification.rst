@@ -543,7 +543,7 @@ Scan
 
 Scan uses mux-D flops in eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
 chain 0 in the ``ctl_clk`` domain and chains 1 to 7 in the ``clk`` domain, each
-inside one clock domain, stitched by placement and at most about 1,000 flops
+inside one clock domain, stitched by placement and at most about 1,100 flops
 long. In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and
 ``test_mode`` are 1, the clock gates pass through their test enable and the
 reset synchronizers are bypassed. No chain ends on a synchronizer's first

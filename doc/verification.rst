@@ -2,7 +2,7 @@ Pileus-FRC verification checks
 ==============================
 
 Pileus-FRC is verified in the first place by its top-level testbench, whose
-eleven runs compare every output beat with the reference model, and by the
+twelve runs compare every output beat with the reference model, and by the
 sign-off command, which repeats the bench on the netlists and judges the
 layout. A few properties of the block fall between the two. The bench starts
 every run with the resets and never looks at an output while it is unknown,
@@ -55,9 +55,10 @@ Checks
      - two delay cells before the clock pin of one port register
    * - ``check_field``
      - Run ``hd1080i`` of the testbench in Verilator on the RTL, one whole
-       1920 x 540 field
-     - Every beat of the field matches the model and the field takes at most
-       1,250,000 cycles
+       1920 x 540 field, smooth and then the four stress fields whose block
+       vectors differ by up to 24 pixels
+     - Every beat of each field matches the model and each field takes at
+       most 1,250,000 cycles
      - the field's last expected beat changed
 
 The fault target of each check carries its name with ``_fault`` added, such
@@ -249,6 +250,12 @@ Whole field
 
 The model writes the case ``hd1080i`` (1920 x 540 at ``n = 12``, two fields)
 into ``build/cases`` when the case is missing or older than the model. The
+stress fields come from ``model/gen_stress.py`` into ``build/cases/stress``:
+``alt_h8`` and ``alt_h12`` alternate the scaled horizontal displacement
+between -8 and +8 and between -12 and +12 pixels from one block column to the
+next, ``alt_v6`` the vertical one between -6 and +6 lines, and ``alt_h8_v6``
+both. Fields with 16 and 32 pixels (``alt_h16``, ``alt_h32``) exceed the slot,
+as the specification states, and are not part of the check. The
 check builds the testbench with the testbench's own build script, so the
 Verilator options are those of the sign-off runs, and runs ``+test=hd1080i``
 with ``+cases=build/cases``. It passes when the run ends in ``BENCH PASS``,

@@ -6,7 +6,7 @@ read_db $::env(FLOW_RESULTS)/4_global_place.odb
 
 set block [ord::get_db_block]
 set chain_count 8
-set chain_limit 1000
+set chain_limit 1100
 
 # Position along a Hilbert curve over a 1024 x 1024 grid, so that each slice of the order is compact
 proc hilbert {x y} {
