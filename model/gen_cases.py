@@ -206,6 +206,15 @@ def reach_vectors(width, height, phase):
             for _ in range(columns)]
 
 
+def alternating_vectors(width, height, phase, shift_x, shift_y):
+    """Vectors that alternate in sign from one block column to the next, scaled to shift_x pixels
+    and shift_y lines at this phase."""
+    columns, rows = model.grid(width, height)
+    vx = shift_x * 1024 // phase
+    vy = shift_y * 1024 // phase
+    return [[(vx, vy) if c % 2 == 0 else (-vx, -vy) for _ in range(rows)] for c in range(columns)]
+
+
 def max_shift_step(case, field):
     """Largest change of q between neighbouring pixels of a stripe line."""
     columns, rows = model.grid(case.width, case.height)
@@ -283,8 +292,10 @@ def case_core_reset():
                        vectors="smooth")
     more = [(112, 1, 0), (208, 0, 0), (48, 1, 0), (176, 0, 0), (24, 1, 0), (240, 0, 0),
             (128, 1, 0), (88, 0, 0), (192, 1, 0)]
+    case = extend_case(case, 2002, more, vectors="smooth")
+    case = extend_case(case, 3002, [(136, 0, 0), (56, 1, 0), (216, 0, 0)], vectors="smooth")
     # Numbers from 12 on wrap from 15 to 0 between fields 3 and 4.
-    return numbered(extend_case(case, 2002, more, vectors="smooth"), 12)
+    return numbered(case, 12)
 
 
 def case_ctl_reset():
@@ -332,7 +343,16 @@ def case_stripe_edges():
 
 
 def case_odd_width():
-    return random_case(1009, 202, 25, 12, [(72, 0, 0), (236, 1, 0)])
+    case = random_case(1009, 202, 25, 12, [(72, 0, 0), (236, 1, 0)])
+    # Two more fields at one pixel per cycle: vertical shifts of 6 lines, then horizontal ones of 4 pixels
+    rng = random.Random(2009)
+    width, height = case.width, case.height
+    pictures = [case.fields[-1].current] + [random_picture(rng, width, height) for _ in range(2)]
+    shifts = [(128, 0, 0, 6), (128, 1, 4, 0)]
+    fields = [FieldInput(phase, parity, 0, alternating_vectors(width, height, phase, shift_x, shift_y),
+                         pictures[k + 1], pictures[k], 0)
+              for k, (phase, parity, shift_x, shift_y) in enumerate(shifts)]
+    return case._replace(fields=case.fields + fields)
 
 
 def case_stripe_caches():

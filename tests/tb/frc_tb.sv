@@ -1057,6 +1057,14 @@ module frc_tb;
 
     // Runs
 
+    // Field with alternating horizontal shifts that must keep the pace of the field before it
+    int slope_field = -1;
+
+    // Cycles from the last pixel of field k - 1 to the last pixel of field k
+    function automatic int field_cycles(input int k);
+        return int'((field_end_ns[k] - field_end_ns[k - 1]) / period_ns);
+    endfunction
+
     // Fields back to back, headers as early as the link allows. Where the
     // table changes, TABLE_LOAD is set a quarter into the field before.
     task automatic run_fields();
@@ -1072,6 +1080,16 @@ module frc_tb;
             end
         end
         wait_output(out_start[field_count]);
+        for (int k = 1; k < field_count; k++) begin
+            $display("frc_tb: field %0d, %0d cycles after field %0d", k, field_cycles(k), k - 1);
+        end
+
+        // Horizontal shifts of 4 pixels leave the queue ports with room to spare, so the field must
+        // keep the pace of vertical shifts alone. We allow 1% for the field start.
+        if (slope_field > 0 && 100 * field_cycles(slope_field) > 101 * field_cycles(slope_field - 1)) begin
+            fail($sformatf("field %0d with horizontal shifts takes %0d cycles, field %0d with vertical shifts alone %0d",
+                           slope_field, field_cycles(slope_field), slope_field - 1, field_cycles(slope_field - 1)));
+        end
         finish_run(field_count);
     endtask
 
@@ -1177,11 +1195,12 @@ module frc_tb;
     // Field 1 is sent again by all three sources after a reset in its middle. Then the sources carry
     // on through resets with the fields they were sending, and the field numbers decide where the
     // streams meet: after field 2 (windows still in it) and field 5 (windows at the first beat of
-    // field 6), both with the next header taken, and in field 8, where the current window stream
-    // then skips field 9 and the previous window stream repeats field 8.
+    // field 6), both with the next header taken, in field 8, where the current window stream
+    // then skips field 9 and the previous window stream repeats field 8, and in field 11, where
+    // only the previous window stream skips a field.
     task automatic run_core_reset();
-        if (field_count != 12) begin
-            fail($sformatf("the core_reset run needs 12 fields, the case has %0d", field_count));
+        if (field_count != 15) begin
+            fail($sformatf("the core_reset run needs 15 fields, the case has %0d", field_count));
         end
         out_limit = out_start[field_count];
         stream(0, field_count);
@@ -1254,6 +1273,22 @@ module frc_tb;
         release_core_reset();
         early_beat_checks = 1'b1;
         expect_meeting(10);
+
+        // Halfway through field 11: s_prv skips field 12 while the header and s_cur arrive with it.
+        // Only the previous window is then ahead, so header 12 and its vectors must be dropped
+        // before s_cur can drop its field 12.
+        wait_output(out_start[11] + (out_start[12] - out_start[11]) / 2);
+        if (u_mv.position > mv_start[12] || u_cur.position >= cur_start[12] || u_prv.position >= prv_start[12]) begin
+            show_sources("halfway through field 11");
+            fail("a source has left field 11 halfway through its output");
+        end
+        show_sources("core reset in field 11");
+        assert_core_reset(13);
+        u_prv.jump_from = prv_start[12];
+        u_prv.jump_to = prv_start[13];
+        release_core_reset();
+        early_beat_checks = 1'b1;
+        expect_meeting(13);
 
         // Coefficient reads wait for the end of a field, so the kept registers and table are read last.
         wait_output(out_start[field_count]);
@@ -1524,8 +1559,8 @@ module frc_tb;
                 ready_low_percent = 30;
                 axi_slow = 1'b1;
             end
-            "clamps", "table_reload", "early_header_idle", "stripe_edges", "odd_width", "stripe_caches",
-            "geometry_change": ;
+            "odd_width": slope_field = 3;
+            "clamps", "table_reload", "early_header_idle", "stripe_edges", "stripe_caches", "geometry_change": ;
             "hd1080i": cycle_limit = 1400000;
             default: begin
                 $display("BENCH FAIL %s: unknown run", test_name);
