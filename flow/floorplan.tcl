@@ -37,15 +37,16 @@ set edge_strip 18.0
 
 # Routing demand
 # Tracks that cross each gap on met4 and each channel on met1 and met3 at its busiest gcell cut, as
-# scripts/congestion_regions.py measures them after global routing. Each figure is the larger of two runs:
-# the 46% reference (commit bac3810) and the first run at 27% (UTILIZATION=0.27), where the demand moved
-# into channel 2 and the gap east of u_ram_prv1_y once the other regions had room. A lower-tier gap takes
-# the larger of its middle and south figures, since the two tiers share columns.
-set lower_gap_tracks {96 82 144}
+# scripts/congestion_regions.py measures them after global routing. Each figure is the largest of three runs:
+# the 46% reference (commit bac3810), the first run at 27% (UTILIZATION=0.27), where the demand moved into
+# channel 2 and the gap east of u_ram_prv1_y once the other regions had room, and the first run at 30% with
+# previous-field reads on port A (commit 394bb0e), whose read data crosses the south tier from the south strip.
+# A lower-tier gap takes the larger of its middle and south figures, since the two tiers share columns.
+set lower_gap_tracks {96 87 197}
 set east_tracks 151
-set north_port1_tracks 110
-set north_port0_tracks 114
-set channel_tracks {{208 191} {165 114} {186 148}}
+set north_port1_tracks 113
+set north_port0_tracks 149
+set channel_tracks {{208 191} {186 138} {237 174}}
 # Each region is sized so that this demand fills 85% of its free tracks, which leaves room for the
 # trees and repairs that come after the measured route.
 set track_use 0.85

@@ -11,8 +11,8 @@ related_clocks = [["clk", "ctl_clk"]]
 # Sign-off writes its own final netlist and extracts its own parasitics.
 [files]
 synth = "build/synth/sky130/frc.v"
-def = "build/flow/utilization_0.30/final/frc.def"
-gds = "build/flow/utilization_0.30/final/frc.gds"
+def = "build/flow/utilization_0.22/final/frc.def"
+gds = "build/flow/utilization_0.22/final/frc.gds"
 
 [[mode]]
 name = "func"
