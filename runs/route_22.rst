@@ -35,8 +35,9 @@ gap east of ``u_ram_prv1_y``, 87 for the one west of it, 186 and 138 for
 channel 2, 237 and 174 for the south strip, 149 and 113 for the north gaps.
 Every need is then met only below 20.8%. A second run at 30% with these figures
 moved the demand with the room (223 met4 tracks in the widened gap), so the
-outline has to grow. 22% is the highest of the utilizations tried at which
-global routing closes.
+outline has to grow. At 24% the reroute closed, but the detours that it took
+left setup 0.678 ns short, and at 22% the first global route already closes
+with setup to spare. The routed layout is therefore the variant at 22%.
 
 .. list-table:: Runs of commit 394bb0e judged at global route (setup at ss and hold at ff after repair on the routes)
    :header-rows: 1
@@ -65,6 +66,12 @@ global routing closes.
      - 2,204 tracks
      - +0.019 ns
      - +0.151 ns
+   * - 24%, new figures
+     - 2635.3 x 1648.3 um
+     - 217 tracks
+     - 2,320 tracks, rerouted to no gcell edge short
+     - -0.678 ns
+     - +0.148 ns
    * - 22%, new figures
      - 2683.6 x 1678.2 um
      - 2 tracks
