@@ -15,6 +15,57 @@ set_max_transition 0.675 [current_design]
 remove_fillers
 repair_routed $rules_stem.max.calibre 0.03 0.1
 
+# test_mode's electrical limits
+# The constraints hold test_mode at 0, so no repair sees the slew of its net, which runs from the south pins to
+# the reset synchronizers at the north edge, while sign-off reads it (1.43 ns against 0.75 ns at 22%). We lift
+# the case analysis for one electrical repair and route again the nets of the buffers that it adds.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [[$inst getMaster] getName]
+}
+unset_case_analysis [get_ports test_mode]
+global_route -start_incremental
+repair_design
+
+# Only new and resized cells may move, since every other cell is routed already.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend touched [$net getName]
+        }
+    }
+}
+global_route -end_incremental
+foreach name [lsort -unique $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "test_mode repair: [llength [lsort -unique $touched]] nets routed again"
+route_in_detail $reports/11_eco_test_mode_drc.rpt 600
+set_case_analysis 0 [get_ports test_mode]
+
 # Early port registers of clk
 # The tree clocks a few port registers of clk well ahead of the rest, and the spread at the port registers
 # then misses its limit of 0.332 ns. The leaf buffer of each one more than 0.3 ns ahead of the latest is made
