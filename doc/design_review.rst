@@ -47,7 +47,7 @@ table.
        share channels, and the outline and east region derived from the LEF.
      - The floorplan check in CI (orientation, keep-outs, pin sides), and the
        routed layout with gaps and channels sized by routing demand (run
-       records of the 46% attempts and of the 30% layout). The 46% outline
+       records of the 46% attempts and of the 30% and 22% layouts). The 46% outline
        itself does not route and is listed as open.
    * - R4
      - The sequencer that closes the root clock gates sat behind one of them.
@@ -118,9 +118,8 @@ table.
        repaired against it, and the ``ctl_clk`` tree is built toward the
        ``clk`` tree's insertion delay.
      - Sign-off timing in ``func`` at ss, tt and ff on the routed layout
-       (run record of the 30% layout), with the paths between the domains
+       (run record of the 22% layout), with the paths between the domains
        timed against the window.
-
    * - R11
      - A core reset alone, late in field N, drops header N+1, which the vector
        link had already delivered. The vector intake then discards the

@@ -10,7 +10,7 @@ Hand-off views
 --------------
 
 ``make views`` builds every view of the routed layout into
-``build/flow/utilization_0.30/final``. The layout uses the 30% outline,
+``build/flow/utilization_0.22/final``. The layout uses the 22% outline,
 because the specification's 46% outline does not route on met1 to met4 (see
 the README and the pending list).
 
@@ -111,5 +111,5 @@ Power
 The block's supplies are the pins ``VDD`` and ``VSS``, the met5 straps of its grid,
 which the chip's grid must contact over the whole outline. The static drop
 inside the block was 0.04% at the block's pins with 5 mW for each SRAM (whole
-sign-off run of the 30% layout), and the chip's own drop adds to it, so the
+sign-off run of the 22% layout), and the chip's own drop adds to it, so the
 3% limit is to be shared between the levels.

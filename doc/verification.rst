@@ -265,10 +265,11 @@ figure ``field_cycles`` is at most 1,250,000.
 Results
 -------
 
-The RTL is that of commit 2cd8ca3, the last RTL change. The placed rows are
-the 46% layout of commit 42a0949 (the default targets), and the routed rows
-the hand-off layout at 30% of the same commit, taken with the variables of
-``make signoff``. Times are wall-clock times with four threads.
+The RTL is that of commit 394bb0e, the last RTL change. The rows are the
+routed hand-off layout at 22% of commit dada0e1, taken with the variables of
+``make signoff`` after the recorded sign-off run. CI repeats the reset state,
+the scan shift and the stream comparison on the placed 46% layout of every
+build. Times are wall-clock times.
 
 .. list-table::
    :header-rows: 1
@@ -285,43 +286,43 @@ the hand-off layout at 30% of the same commit, taken with the variables of
      - passes
      - 1 s
    * - stream comparison
-     - placed netlist and IHP netlist
-     - 35,299 beats identical
-     - passes
-     - 14 s
-   * - stream comparison
      - routed netlist and IHP netlist
      - 35,299 beats identical
      - passes
-     - 17 s
+     - 20 s
    * - scan shift
-     - placed and routed netlists
-     - 8 chains, 7,173 flops (133 and 1,005 to 1,006 a chain), 2,076 cycles
+     - routed netlist
+     - 8 chains, 7,692 flops (133, and 1,079 to 1,080 a chain), 2,224 cycles
      - passes
-     - 2 s
+     - 1 s
    * - power
      - routed, tt parasitics
-     - active 65.98 mW of standard cells (clock 17.94), idle 3.91 mW (5.9%)
+     - active 69.86 mW of standard cells (clock 18.96), idle 4.10 mW (5.9%)
      - passes
-     - 240 s
+     - 165 s
    * - flops behind clock gates
      - routed netlist
-     - 92.6% (6,579 under root gates, 63 under inferred gates alone, 531
-       ungated of 7,173)
+     - 92.5% (7,047 under root gates, 67 under inferred gates alone, 578
+       ungated of 7,692)
      - passes
      - with power
    * - port clocks
      - routed, ss parasitics
-     - ``clk`` 4.064 to 4.366 ns at 340 registers, skew 0.302 ns (0.349 ns
-       before the ECO stage weakened two leaf buffers); ``ctl_clk`` skew
-       0.042 ns
+     - ``clk`` 4.203 to 4.428 ns at 360 registers, skew 0.225 ns;
+       ``ctl_clk`` skew 0.034 ns
      - passes
      - 2 s
-   * - whole field
+   * - whole field, smooth
      - RTL
-     - 1,036,800 beats checked, 1,065,368 cycles (1.028 a pixel)
+     - 1,036,800 beats checked, 1,048,409 cycles (1.011 a pixel)
      - passes
-     - 91 s
+     - 50 s
+   * - whole field, stress
+     - RTL
+     - ``alt_h8`` 1,048,088 cycles, ``alt_h12`` 1,208,457, ``alt_v6``
+       1,048,088, ``alt_h8_v6`` 1,091,013, every beat checked
+     - passes
+     - 230 s
 
 The earliest ``clk`` port registers are the sequencer's gate enables, which
 stand next to the root gates at the clock entry and so get the shortest
@@ -370,6 +371,31 @@ its own (500 ps from the mean in a design with macros), where the limit here
 comes from the port budgets and is tighter.
 
 The command passes its early checks on the placed layout of both kits in CI.
-Its whole run on the routed 30% layout (run record ``route_30``) ended
-SIGNOFF OPEN with every check passed but ``mutants`` (24 of 30 caught) and
-the run record, which is written by the recorded run that follows it.
+Its whole recorded run on the routed 22% layout (run record
+``signoff_routed_22``) ended SIGNOFF PASS with 29 checks passed.
+
+Known gaps
+----------
+
+These are left open or only partly covered, and each is stated where it
+matters as well.
+
+* Fields whose neighbouring block vectors differ by more than 24 pixels
+  across the whole field overrun the 1.25 million cycles (``alt_h16`` takes
+  1,482,978 and ``alt_h32`` 1,634,963, RTL of 394bb0e). They are listed in
+  ``signoff/pending`` and are not part of ``check_field``.
+* Seven mutants survive the bench: a redundant term of the intake's busy
+  flag, the output gate's hang-over (two), a stripe-start bit that is always
+  0, an extra lowest-priority prefetch, a current-field cache fill from port A
+  that the read policy never reuses, and ``advance`` of the read plan stuck
+  at 1. None of them changes an output beat in any run.
+* The control reset is swept around a field start in whole cycles, 1 ns after
+  a ``clk`` edge. Zero-delay simulation copies the default geometry where
+  silicon could copy a mixture of bits, so the bench shows the hazard through
+  the default copy, and the three-cycle wait covers both.
+* Field-number differences of exactly 8 below or 7 above the header, the
+  edges of the skip rule, are not among the bench's cases.
+* The build with ``TAPS_PER_FIELD = 3`` was synthesized at the first freeze
+  (22,699 cells) and has never been simulated.
+* The workload run takes 50,801 cycles rather than about 40,000, since 11,105
+  of them load the 768 coefficient words before field 0.

@@ -109,22 +109,63 @@ the kit's calibre extraction after detailed routing. Setup is at
      - 1 (1)
      - 0 (router), 0 (KLayout)
      - 486,972 um2
+   * - placed, previous-field reads on port A, 46% (1877eec)
+     - placement, ideal clocks
+     - -1.552 ns, -1.552 ns
+     -
+     -
+     -
+     -
+   * - placed, frozen RTL, 46% (dada0e1)
+     - placement, ideal clocks
+     - -0.473 ns, -0.693 ns
+     - +0.360 ns
+     -
+     -
+     -
+   * - 30%, 25% and 24% with port A reads (``route_22``)
+     - global route
+     - -0.678 to +0.124 ns
+     - +0.148 to +0.152 ns
+     - 880 to 3,525
+     -
+     -
+   * - hand-off layout, 22% (``route_22``)
+     - views, sign-off
+     - +0.220 ns, 0 (sign-off)
+     - +0.082 ns (sign-off)
+     - 2 (2)
+     - 0 (router), 0 (KLayout)
+     - 536,456 um2 (sign-off)
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
 the first global route, Outline trials at global route, First routed layout,
 the three attempts at 46% (``route_46_buffering``, ``route_46_channels``
-and ``route_46_density``), and the floorplan by routing demand
-(``route_30``). The overflow of the attempts is that of the first route. The
-46% outline does not route, and the hand-off layout is the variant at 30%,
-shown below (met4, met5 and the cells).
+and ``route_46_density``), the floorplan by routing demand (``route_30``),
+and the routes with previous-field reads on port A (``route_22``). The
+overflow of the attempts is that of the first route. The 46% outline does not
+route, and the hand-off layout is the variant at 22%, shown below (met4, met5
+and the cells, drawn by ``flow/picture.tcl`` at 2.4 um a pixel from the final
+DEF).
 
 .. image:: frc_routed.png
    :width: 640
 
-The whole recorded sign-off of the 30% layout (SIGNOFF OPEN, 28 checks
-passed, mutants open) is summarized in the record ``signoff_routed_30``, and
-its main figures are in ``signoff.csv``, which later runs are held to.
+The whole recorded sign-off of the 22% layout (SIGNOFF PASS, 29 checks
+passed) is summarized in the record ``signoff_routed_22``, and its main
+figures are in ``signoff.csv``, which later runs are held to. The earlier
+sign-off of the 30% layout, before the RTL changes of the second plan
+reading, is kept in ``signoff_routed_30``.
+
+The placed 46% rows come from the placement step's own timing on placement
+estimates. The first of them missed on one path, from the previous-field
+intake's line count through a 12-bit subtraction into its room register, and
+commit 394bb0e moved the line taken in that cycle from the subtraction into
+the compare. The second misses by 0.473 ns on the filter's adder tree, within
+the 5% of the period that the placed target allows, and the routed layout
+meets setup there with 0.220 ns to spare.
 
 The ECO that brought the ``clk`` skew at the port registers within its limit
-is recorded in ``eco_port_clocks``.
+is recorded in ``eco_port_clocks``. The ECO stage also repairs the test_mode
+net with its case analysis lifted (run record ``signoff_routed_22``).
