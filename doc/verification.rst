@@ -330,33 +330,26 @@ branches. The tree builder bounds the skew over all sinks, not over this
 subset, so the ECO stage of the layout balances them (run record
 ``eco_port_clocks``).
 
-Every fault target was run on the placed layout, where it takes one (the
-clock-tree stage for the port clocks), and each check refused its fault.
+Every fault target was run on the routed 22% layout of commit dada0e1, with
+the variables of ``make signoff``, and each check refused its fault.
 
 .. list-table::
    :header-rows: 1
 
    * - fault target
      - what the check reported
-     - time
    * - ``check_xstates_fault``
-     - ``s_axil_bvalid`` unknown at all 100 checked ``ctl_clk`` edges
-     - 1 s
+     - ``s_axil_bvalid`` unknown at all 99 checked ``ctl_clk`` edges
    * - ``check_streams_fault``
      - beat 0 differs (luma 680 against 648), and the sky130 run fails
-     - 9 s
    * - ``check_scan_fault``
-     - chain 5 wrong in 532 of 1,070 bits, from the first compared bit
-     - 2 s
+     - chain 6 wrong in 559 of 1,144 bits, from the first compared bit
    * - ``check_power_fault``
-     - idle power 56.5% of active, 1.6% of flops gated
-     - 209 s
+     - idle power 65.0% of active, 1.5% of flops gated
    * - ``check_port_clocks_fault``
-     - ``clk`` skew 1.710 ns
-     - 2 s
+     - ``clk`` skew 1.784 ns
    * - ``check_field_fault``
      - the bench stops at beat 1,036,799
-     - 46 s
 
 Sign-off's own checks
 ---------------------
