@@ -433,6 +433,11 @@ The vertical component only changes which lines are read, and a field whose
 vertical displacements alternate across the whole clamp (12 lines between
 neighbouring block columns) keeps one pixel per cycle.
 
+The table gives the cycles of one field in the testbench's ``hd1080i`` run on
+the RTL of commit 1877eec, whose read path is that of the frozen RTL. The
+fields come from ``model/gen_stress.py``, and the two that overrun ran in a
+copy of the testbench with a longer watchdog.
+
 .. list-table:: 1080i fields with alternating block vectors (1920 x 540, ``n = 12``, one field each)
    :header-rows: 1
 
