@@ -222,7 +222,7 @@ check_floorplan_fault: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py scrip
 # On a variant below 46%: the same check with the pending row of that miss taken out, which must fail
 
 check_floorplan_open: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py signoff/pending
-	grep -v "^floorplan_routing_46 " signoff/pending > $(FLOW_DIR)/pending_unlisted || test $$? -eq 1
+	grep -v "^frc:goals:die_area_um2 " signoff/pending > $(FLOW_DIR)/pending_unlisted || test $$? -eq 1
 	if python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def --pending $(FLOW_DIR)/pending_unlisted \
 		--floorplan-script flow/floorplan.tcl --layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl; then \
 		echo "check_floorplan passed a missed utilization that the pending list does not name"; exit 1; \

@@ -281,7 +281,7 @@ def main():
     utilization = cell_area / (width * height - macro_area)
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"utilization {100 * utilization:.1f} % of the free core by synthesized area with scan (target {100 * UTILIZATION:.0f} %)",
-                 key="floorplan_routing_46")
+                 key="frc:goals:die_area_um2")
     script = open(args.floorplan_script).read()
     setting = re.search(r"set utilization ([\d.]+)", script)
     report.check(setting is not None and abs(float(setting.group(1)) - UTILIZATION) < 1e-9,

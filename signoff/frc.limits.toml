@@ -102,3 +102,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 830
+
+# Outline, fixed at RTL freeze: 46% starting utilization of the frozen netlist's standard cells (with scan)
+# in the core area outside the SRAMs, at 1.6:1, gives a die of 2383.1 x 1500.6 um (3,576,080 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 3580000
