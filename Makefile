@@ -15,9 +15,13 @@ IHP_DIR := $(BUILD)/synth/ihp
 # The layout is made at the target utilization of 46%, or at UTILIZATION for a variant, in a folder of its own.
 # The routed stages of the default goal use ROUTED_UTILIZATION, the highest that routed clean.
 UTILIZATION ?=
-ROUTED_UTILIZATION := 0.22
-FLOW_DIR := $(BUILD)/flow$(if $(UTILIZATION),/utilization_$(UTILIZATION))
-LAYOUT_STAMPS := $(if $(UTILIZATION),$(FLOW_DIR)/stamps,$(STAMPS))
+ROUTED_UTILIZATION := 0.33
+# A floorplan arrangement other than the default one (PLAN, one of the plans in flow/plans.tcl) and a met4
+# strap pitch other than the grid's (MET4_PITCH, in um) get a folder of their own too.
+PLAN ?=
+MET4_PITCH ?=
+FLOW_DIR := $(BUILD)/flow$(if $(UTILIZATION),/utilization_$(UTILIZATION))$(if $(PLAN),/plan_$(PLAN))$(if $(MET4_PITCH),/met4_$(MET4_PITCH))
+LAYOUT_STAMPS := $(if $(UTILIZATION)$(PLAN)$(MET4_PITCH),$(FLOW_DIR)/stamps,$(STAMPS))
 REPORTS := $(FLOW_DIR)/reports
 EQUIV_DIR := $(BUILD)/equiv
 
@@ -31,6 +35,8 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_NETLIST := $(SYNTH_DIR)/frc.v
 export FLOW_UTILIZATION := $(UTILIZATION)
+export FLOW_PLAN := $(PLAN)
+export FLOW_MET4_PITCH := $(MET4_PITCH)
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds their hash and is rewritten
 # only when the hash differs, so a touched but unchanged file starts nothing.
@@ -43,7 +49,7 @@ define stamp
 endef
 
 .PHONY: all routed kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
-        cts cts_repair global_route route eco final timing_models gds views picture routed_picture \
+        cts cts_repair global_route route eco final timing_models gds views sram_paths picture routed_picture \
         check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci signoff clean FORCE
 FORCE:
 
@@ -51,7 +57,7 @@ all: timing picture check_floorplan equiv sta_ihp routed
 
 # The routed views and their checks, at the utilization that routes
 routed:
-	$(MAKE) UTILIZATION=$(ROUTED_UTILIZATION) timing check_floorplan check_floorplan_open views routed_picture
+	$(MAKE) UTILIZATION=$(ROUTED_UTILIZATION) timing check_floorplan check_floorplan_open views sram_paths routed_picture
 
 # Run-time kit views
 
@@ -95,7 +101,7 @@ LAYOUT_COMMON := flow/views.tcl tools/pnr_hook.tcl $(SDC)
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 $(LAYOUT_STAMPS)/floorplan.sha: FORCE $(SYNTH_DIR)/frc.v
-	$(call stamp,floorplan,flow/floorplan.tcl flow/scan_cells.tcl $(LAYOUT_COMMON) $(SYNTH_DIR)/frc.v,$(LAYOUT_STAMPS))
+	$(call stamp,floorplan,flow/floorplan.tcl flow/plans.tcl flow/floorplan_mixed.tcl flow/floorplan_tiers.tcl flow/unit_regions.tcl flow/scan_cells.tcl $(LAYOUT_COMMON) $(SYNTH_DIR)/frc.v,$(LAYOUT_STAMPS))
 $(FLOW_DIR)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 	mkdir -p $(REPORTS)
 	$(call layout_step,flow/floorplan.tcl,$(REPORTS)/1_floorplan.log)
@@ -114,7 +120,7 @@ $(FLOW_DIR)/3_scan_swap.odb: $(LAYOUT_STAMPS)/scan_swap.sha
 
 global_place: $(FLOW_DIR)/4_global_place.odb
 $(LAYOUT_STAMPS)/global_place.sha: FORCE $(FLOW_DIR)/3_scan_swap.odb
-	$(call stamp,global_place,flow/global_place.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_scan_swap.odb,$(LAYOUT_STAMPS))
+	$(call stamp,global_place,flow/global_place.tcl flow/plans.tcl flow/unit_regions.tcl $(LAYOUT_COMMON) $(FLOW_DIR)/3_scan_swap.odb,$(LAYOUT_STAMPS))
 $(FLOW_DIR)/4_global_place.odb: $(LAYOUT_STAMPS)/global_place.sha
 	$(call layout_step,flow/global_place.tcl,$(REPORTS)/4_global_place.log)
 
@@ -198,6 +204,12 @@ $(FINAL)/frc.gds: $(FINAL)/frc.def scripts/merge_gds.py
 	python3 scripts/merge_gds.py $(FINAL)/frc.def $@ > $(REPORTS)/gds.log 2>&1
 
 views: final timing_models gds
+
+# Setup into and out of every SRAM at ss on the routed parasitics, also with the SRAM delays derated
+sram_paths: $(REPORTS)/sram_paths.txt
+$(REPORTS)/sram_paths.txt: $(FINAL)/frc.def scripts/sram_paths.tcl
+	$(call layout_step,scripts/sram_paths.tcl,$(REPORTS)/sram_paths.log)
+	cat $@
 
 routed_picture: $(FINAL)/frc_routed.png
 $(FINAL)/frc_routed.png: $(FINAL)/frc.def flow/picture.tcl

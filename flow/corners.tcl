@@ -13,4 +13,5 @@ foreach corner {ss ff} cell_lib {ss_100C_1v60 ff_n40C_1v95} {
     }
 }
 
-set_thread_count 8
+# Eight threads unless FLOW_THREADS asks otherwise (trial runs side by side)
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]

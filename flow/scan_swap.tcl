@@ -56,8 +56,13 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] $net
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
+    # A flop held in a placement region stays in it
+    if {$group ne "NULL"} {
+        $group addInst $twin
+    }
     foreach {pin net} $connections {
         [$twin findITerm $pin] connect $net
     }

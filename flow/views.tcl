@@ -19,4 +19,5 @@ foreach lib [lsort [glob $kit_views/lib/*.lib]] {
     read_liberty $lib
 }
 
-set_thread_count 8
+# Eight threads unless FLOW_THREADS asks otherwise (trial runs side by side)
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
