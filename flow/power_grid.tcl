@@ -13,7 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid, with its met5 straps as the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+# met4 straps every 108.56 um, four times the kit's usual 27.14 um: the drop was 0.04% of the supply at 27.14 um
+# against the 3% budget, and in the gaps between the SRAMs met4 carries the wires from tier to tier (see the
+# specification's floorplan section). FLOW_MET4_PITCH (make's MET4_PITCH) sets another pitch for a trial.
+set met4_pitch 108.56
+if {[info exists ::env(FLOW_MET4_PITCH)] && $::env(FLOW_MET4_PITCH) ne ""} {
+    set met4_pitch $::env(FLOW_MET4_PITCH)
+}
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch $met4_pitch -offset [expr {$met4_pitch / 2}]
 add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
