@@ -140,9 +140,39 @@ foreach name [lsort -unique $touched] {
 }
 route_in_detail $reports/11_eco_port_clocks_drc.rpt 600
 
+# Hold at ff on the min RC
+# The rounds above read the max RC of ss for hold too. At 33% five paths from clk into ctl_clk (the coefficient
+# read-back into s_axil_rdata) then missed hold at ff by up to 0.060 ns on ff's own extraction, so a last round
+# repairs hold on the min RC. Setup is met on the max RC already, so this round finds no setup work.
+repair_routed $rules_stem.min.calibre 0 0.05
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -report_file_name $reports/placement_faults.txt
+
+# Small holes in one net's metal
+# The router's check does not count the minimum area of a hole. Sign-off's deck found a met3 ring of one net
+# round a hole of 0.13 um2 at 33% (m3.7 asks for 0.2 um2), so each such hole is filled with metal of that net.
+# Each layout variant lists its holes: the net, the layer and the hole grown by 0.05 um into the ring.
+set hole_fills {
+    {0.33 {} {}} {
+        _13186_ met3 1683.20 599.45 1683.73 599.855
+    }
+}
+set variant [lmap key {FLOW_UTILIZATION FLOW_PLAN FLOW_MET4_PITCH} {
+    expr {[info exists ::env($key)] ? $::env($key) : ""}
+}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {name layer x1 y1 x2 y2} [expr {[dict exists $hole_fills $variant] ? [dict get $hole_fills $variant] : {}}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name for a hole fill"
+    }
+    set fill [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $fill [[ord::get_db_tech] findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] NONE
+}
 
 check_routed $reports/11_eco_drc.rpt $reports/11_eco_wiring.txt
 check_antennas -report_file $reports/11_eco_antennas.txt

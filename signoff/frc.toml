@@ -7,12 +7,15 @@ design = "designs/frc.json"
 # reset-state synchronizers between the domains (u_sync_ctl_alive, u_sync_core_alive) are timed paths too.
 related_clocks = [["clk", "ctl_clk"]]
 
-# The routed views of the default 'make', at the utilization that routes (ROUTED_UTILIZATION in the Makefile).
-# Sign-off writes its own final netlist and extracts its own parasitics.
+# The routed views of the default 'make', at the utilization that routes (ROUTED_UTILIZATION in the Makefile;
+# -D utilization=0.30 reads another variant). Sign-off writes its own final netlist and extracts its own parasitics.
+[vars]
+utilization = "0.33"
+
 [files]
 synth = "build/synth/sky130/frc.v"
-def = "build/flow/utilization_0.22/final/frc.def"
-gds = "build/flow/utilization_0.22/final/frc.gds"
+def = "build/flow/utilization_$utilization/final/frc.def"
+gds = "build/flow/utilization_$utilization/final/frc.gds"
 
 [[mode]]
 name = "func"
