@@ -309,11 +309,11 @@ spef_option = $(if $(1),--spef $(1))
 
 .PHONY: checks check_faults check_xstates check_xstates_fault check_streams check_streams_fault check_scan \
         check_scan_fault check_power check_power_fault check_port_clocks check_port_clocks_fault check_field \
-        check_field_fault
+        check_field_fault check_taps3 check_taps3_fault
 
-checks: check_xstates check_streams check_scan check_power check_port_clocks check_field
+checks: check_xstates check_streams check_scan check_power check_port_clocks check_field check_taps3
 check_faults: check_xstates_fault check_streams_fault check_scan_fault check_power_fault check_port_clocks_fault \
-              check_field_fault
+              check_field_fault check_taps3_fault
 
 # Four-state reset check on the RTL
 
@@ -412,6 +412,19 @@ check_field_fault:
 	fi
 	grep -q "^run: BENCH FAIL .*output beat 1036799 " $(CHECKS)/field_fault.txt
 	echo "the field check refused the wrong last beat, as it must"
+
+# The testbench with the dut at three taps, set by a second top, on short cases that the model writes at three taps
+
+check_taps3:
+	python3 scripts/check_taps3.py --out $(CHECKS)/taps3
+
+check_taps3_fault:
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_taps3.py --out $(CHECKS)/taps3_fault --four-tap-output | tee $(CHECKS)/taps3_fault.txt; then \
+		echo "the three-tap check passed the output of the four-tap model"; exit 1; \
+	fi
+	grep -q "^FAIL  [a-z_]*: BENCH FAIL .*: output beat [0-9]* (field " $(CHECKS)/taps3_fault.txt
+	echo "the three-tap check refused the four-tap output, as it must"
 
 # Sign-off from the committed files: the routed hand-off layout, the sign-off command on both kits, and the
 # project's own checks on the routed netlist and its parasitics

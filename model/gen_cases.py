@@ -270,9 +270,16 @@ def extend_case(case, seed, settings, vectors="random"):
     return case._replace(fields=case.fields + fields)
 
 
-def numbered(case, first):
-    """Number the fields from first on, modulo 16."""
-    fields = [field._replace(number=(first + k) % 16) for k, field in enumerate(case.fields)]
+def numbered(case, first, steps=None):
+    """Number the fields from first on, modulo 16, each one above the field before unless steps
+    gives field k another step from field k - 1."""
+    steps = steps or {}
+    number = first
+    fields = []
+    for k, field in enumerate(case.fields):
+        if k:
+            number = (number + steps.get(k, 1)) % 16
+        fields.append(field._replace(number=number))
     return case._replace(fields=fields)
 
 
@@ -294,8 +301,11 @@ def case_core_reset():
             (128, 1, 0), (88, 0, 0), (192, 1, 0)]
     case = extend_case(case, 2002, more, vectors="smooth")
     case = extend_case(case, 3002, [(136, 0, 0), (56, 1, 0), (216, 0, 0)], vectors="smooth")
-    # Numbers from 12 on wrap from 15 to 0 between fields 3 and 4.
-    return numbered(case, 12)
+    more = [(72, 1, 0), (184, 0, 0), (40, 1, 0), (224, 0, 0), (104, 1, 0), (160, 0, 0)]
+    case = extend_case(case, 4002, more, vectors="smooth")
+    # Numbers from 12 on wrap from 15 to 0 between fields 3 and 4. Field 16 is 8 above field 15
+    # and field 19 is 7 above field 18, the two edges of the skip rule.
+    return numbered(case, 12, {16: 8, 19: 7})
 
 
 def case_ctl_reset():

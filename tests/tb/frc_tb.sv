@@ -1,10 +1,12 @@
 // Pileus-FRC top-level testbench, one run per case (+test=NAME)
 `timescale 1ns / 1ps
 
-module frc_tb;
+module frc_tb #(
+    // Taps of the expected output. The three-tap check sets it, and the dut's, from a second top.
+    parameter int TAPS = 4
+);
 
-    localparam int TAPS = 4;
-    localparam int MAX_FIELDS = 16;
+    localparam int MAX_FIELDS = 24;
     localparam int MAX_TABLES = 4;
     localparam int TABLE_WORDS = 768;
     // Deep enough for one 1080i field (the hd1080i run)
@@ -1185,6 +1187,14 @@ module frc_tb;
                  source_state("cur", u_cur.position, cur_start), source_state("prv", u_prv.position, prv_start));
     endtask
 
+    // The edge cases of the skip rule depend on the numbers that the case gives its fields.
+    task automatic expect_number_step(input int k, input int step);
+        if (4'(number_of[k] - number_of[k - 1]) != 4'(step)) begin
+            fail($sformatf("field %0d has number %0d and field %0d number %0d, not %0d apart", k - 1,
+                           number_of[k - 1], k, number_of[k], step));
+        end
+    endtask
+
     // The streams meet at field meet: its output is checked whole, and FIELD_COUNT then shows this one field.
     task automatic expect_meeting(input int meet);
         wait_output(out_start[meet + 1]);
@@ -1197,11 +1207,14 @@ module frc_tb;
     // streams meet: after field 2 (windows still in it) and field 5 (windows at the first beat of
     // field 6), both with the next header taken, in field 8, where the current window stream
     // then skips field 9 and the previous window stream repeats field 8, and in field 11, where
-    // only the previous window stream skips a field.
+    // only the previous window stream skips a field. Fields 14 and 17 take the skip rule to its
+    // edges, with the windows 8 below the next header and then one window 7 above it.
     task automatic run_core_reset();
-        if (field_count != 15) begin
-            fail($sformatf("the core_reset run needs 15 fields, the case has %0d", field_count));
+        if (field_count != 21) begin
+            fail($sformatf("the core_reset run needs 21 fields, the case has %0d", field_count));
         end
+        expect_number_step(16, 8);
+        expect_number_step(19, 7);
         out_limit = out_start[field_count];
         stream(0, field_count);
 
@@ -1289,6 +1302,36 @@ module frc_tb;
         release_core_reset();
         early_beat_checks = 1'b1;
         expect_meeting(13);
+
+        // Halfway through field 14: the vector link skips field 15, so header 16 comes 8 above the
+        // windows' field 15. Both windows are behind and drop field 15, and the header is kept.
+        wait_output(out_start[14] + (out_start[15] - out_start[14]) / 2);
+        if (u_mv.position > mv_start[15] || u_cur.position >= cur_start[15] || u_prv.position >= prv_start[15]) begin
+            show_sources("halfway through field 14");
+            fail("a source has left field 14 halfway through its output");
+        end
+        show_sources("core reset in field 14");
+        assert_core_reset(16);
+        u_mv.jump_from = mv_start[15];
+        u_mv.jump_to = mv_start[16];
+        release_core_reset();
+        early_beat_checks = 1'b1;
+        expect_meeting(16);
+
+        // Halfway through field 17: s_cur skips field 18, so its field 19 comes 7 above header 18.
+        // The header is behind and is dropped with its vectors, and s_prv then drops its field 18.
+        wait_output(out_start[17] + (out_start[18] - out_start[17]) / 2);
+        if (u_mv.position > mv_start[18] || u_cur.position >= cur_start[18] || u_prv.position >= prv_start[18]) begin
+            show_sources("halfway through field 17");
+            fail("a source has left field 17 halfway through its output");
+        end
+        show_sources("core reset in field 17");
+        assert_core_reset(19);
+        u_cur.jump_from = cur_start[18];
+        u_cur.jump_to = cur_start[19];
+        release_core_reset();
+        early_beat_checks = 1'b1;
+        expect_meeting(19);
 
         // Coefficient reads wait for the end of a field, so the kept registers and table are read last.
         wait_output(out_start[field_count]);
