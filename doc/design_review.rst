@@ -6,7 +6,9 @@ concrete cases through it: ordinary operation, limits with errors and mode
 changes, and the area and timing budgets. The table keeps each finding with the
 case that broke the plan, its severity, the fix now in the specification, and
 the test or run that covers it. R11 to R14 came from a second reading of the
-plan after the first routed layout. Bench runs are those of the top-level
+plan after the first routed layout, and R15 to R25 from a review of the
+floorplan derivation (specification, Floorplan) by an engineer who had no
+part in it, given only the requirements and that derivation. Bench runs are those of the top-level
 testbench. The status of each covering test is given in the README's results
 table.
 
@@ -165,6 +167,103 @@ table.
        interface description now says that a write is used from the next field
        start, and how to change the geometry at a known field.
      - Bench run ``geometry_change``.
+   * - R15
+     - The specification put the P3 registers at the macro pins, but nothing in
+       the floorplan holds them there: at 46% the read data of
+       ``u_ram_prv0_y`` reaches its P3 registers over up to 1,739 um, in a
+       half cycle whose SRAM delay comes from a typical view only.
+     - medium
+     - The specification now says that P3 follows the pins within the half
+       cycle and gives its margin. The flow reports setup into and out of every
+       SRAM at ss, also with the SRAM cell delays 1.75 times as long (the kit's
+       cells are 1.64 to 1.75 times slower at ss). The worst read path of the
+       33% layout keeps +2.02 ns (``u_ram_prv1_y``).
+     - ``make sram_paths`` on the routed layout (run record ``route_33``),
+       sign-off timing.
+   * - R16
+     - The derivation left the routed outline open, and the flow notes still
+       named a 22% layout that no longer existed.
+     - high
+     - The specification, the flow notes and the pending list give the 33%
+       layout throughout.
+     - Run record ``route_33``, ``make check_floorplan`` on it.
+   * - R17
+     - In the mixed arrangement the two macros of a pair stand in different
+       tiers, so the shared address and select registers of a pair cannot stand
+       at both: ``prv0_b_addr`` reaches ``u_ram_prv0_y`` over 2,411 um.
+     - low
+     - None needed: these registers have a full cycle, and sign-off meets setup
+       on them. The specification says that P1 stands at one macro of a pair.
+     - Sign-off timing of the routed layout.
+   * - R18
+     - The tier supply of about 1,000 tracks held only for the lower tiers.
+       The north tier has 241 um of gaps, the via stacks under each met4 strap
+       take some four met2 tracks, and the router counts met4 at its least
+       pitch, so its overflow is not on the derivation's basis.
+     - low
+     - The specification gives the north tier apart and says which figures come
+       from the router.
+     - ``scripts/congestion_regions.py`` on each run.
+   * - R19
+     - The list of what must cross a tier left out the 96-bit tap word, the
+       write data of ``u_ram_prv0_y``, the shared pair addresses and the port B
+       address bits on the port A edge, about 250 to 300 bits for the middle
+       tier. The attempts held only the line caches, and only in the lanes and
+       columns arrangements, so the 46% miss is shown for these placements
+       rather than for every floorplan.
+     - medium
+     - The specification lists every bus that crosses. Regions for the filter
+       and the P3 and P4 registers in the mixed arrangement were not tried, and
+       the pending row and the known gaps say so.
+     - Run records ``route_46_arrangements`` to ``route_46_caches``.
+   * - R20
+     - The choice of the mixed arrangement did not follow from the figures: at
+       46% columns left the fewest short gcell edges, and only mixed had its
+       gaps sized by measured demand or was run below 46%.
+     - medium
+     - Columns was run at 33% and 36% beside mixed. It routes with less
+       overflow (0 and 804 short gcell edges against 241 and 2,853) but misses
+       setup at global route by 0.106 and 0.896 ns, where mixed meets it. Mixed
+       stays for this layout, and columns is the candidate for the next one.
+     - Run record ``route_33``.
+   * - R21
+     - The met3 supply of the bands ignored the via stacks under the met4
+       straps, which take two of every eight met3 tracks at each strap column.
+     - low
+     - The specification notes the derating. It changes no conclusion: the
+       bands at 46% are short of tracks either way.
+     - ``scripts/congestion_regions.py``.
+   * - R22
+     - The block's pins spread along whole edges, so ``m_out_tvalid`` stands
+       1,281 um from its register and 71 of the 110 north pins sit over the
+       north macros.
+     - low
+     - None for this layout: every port budget is met at sign-off. Pin windows
+       beside the logic of each interface are noted for the next floorplan.
+     - Sign-off timing of the ports (``constrained``, ``slack``).
+   * - R23
+     - ``scan_en`` and ``test_mode`` enter at the south edge and drive the test
+       enables of the root clock gates at the north edge, over 1.9 to 2.2 mm;
+       at 46% that was the last failing path after repair.
+     - low
+     - None for this layout: both modes meet setup and hold at sign-off.
+     - Sign-off timing in both modes.
+   * - R24
+     - The flow notes gave the old met4 strap pitch, and the plan derived no
+       voltage drop for the sparser straps.
+     - medium
+     - The flow notes give 108.56 um. Sign-off measures 0.05% at the worst
+       point, with ideal supplies at the met5 pins, which the integration notes
+       state as the feed the parent must give.
+     - Sign-off ``ir``.
+   * - R25
+     - The plan gave no wire budget for each stage of the nine-cycle path, and
+       the pipeline's valid flags stand far from the output formatter.
+     - low
+     - The stages with the longest wires (P1 to P2 at 2.4 mm, the half cycle
+       into P3, the tap word) have their margins in the specification, and
+       every stage meets setup at sign-off.
+     - Sign-off timing, ``make sram_paths``.
 
 Two smaller corrections were made without a number. The outline at 46% is
 3.54 mm² (2.38 x 1.49 mm), and the tap word runs along channel 1 rather than
@@ -172,3 +271,9 @@ straight down into the east region. The claim that the SRAM address pins need
 drivers with 40 ps transitions at ss was not taken as a finding, because
 sign-off holds pins with a slew limit that no cell meets to the limit in the
 constraints when they are listed as macro pins.
+
+The floorplan review also corrected smaller statements: the tier table gives
+the orientations of each macro, port 1's clock pin lies on the top edge, the
+gap widths are those of the floorplan record, the overflow figures are those
+at the end of global routing, and the strip above the north tier holds five
+rows (13.6 um).

@@ -10,9 +10,11 @@ Hand-off views
 --------------
 
 ``make views`` builds every view of the routed layout into
-``build/flow/utilization_0.22/final``. The layout uses the 22% outline,
-because the specification's 46% outline does not route on met1 to met4 (see
-the README and the pending list).
+``build/flow/utilization_0.33/final``. The layout uses the 33% outline, a die
+of 2503.7 x 1574.0 um, because the specification's 46% outline (2383.1 x
+1500.6 um) does not route on met1 to met4 (see the README and the pending
+list). The block is therefore 10% larger than the goal of the specification's
+limits.
 
 .. list-table::
    :header-rows: 1
@@ -108,8 +110,11 @@ differences over much of a field must limit them, or the field overruns.
 Power
 -----
 
-The block's supplies are the pins ``VDD`` and ``VSS``, the met5 straps of its grid,
-which the chip's grid must contact over the whole outline. The static drop
-inside the block was 0.04% at the block's pins with 5 mW for each SRAM (whole
-sign-off run of the 22% layout), and the chip's own drop adds to it, so the
-3% limit is to be shared between the levels.
+The block's supplies are the pins ``VDD`` and ``VSS``, the met5 straps of its grid
+(27.2 um pitch), which the chip's grid must contact over the whole outline, at
+every strap. Inside the block met4 straps every 108.56 um join the met5
+straps to the rails. With every met5 pin held at the supply and 5 mW for each
+SRAM, the static drop inside the block is 0.05% at the worst point (whole
+sign-off run of the 33% layout, run record ``signoff_routed_33``). A parent
+that feeds the straps only at their ends would see more. The chip's own drop
+adds to the block's, so the 3% limit is to be shared between the levels.

@@ -270,11 +270,11 @@ a fixed latency of nine cycles to the output register.
    * - P0
      - issue: line residency, queue read schedule, output credit
    * - P1
-     - coefficient and queue addresses registered at the macros
+     - coefficient and queue addresses registered
    * - P2
      - macros latch the addresses, data arrives after the falling edge
    * - P3
-     - tap word and queue words registered at the macro pins, pixel select
+     - tap word and queue words registered after the macro pins, pixel select
    * - P4
      - selected samples registered, horizontal interpolation, tap word copy
    * - P5
@@ -298,9 +298,15 @@ A pixel is issued from P0 only when all of the following hold:
 Coefficient path
 ~~~~~~~~~~~~~~~~
 
-The sky130 coefficient macros return data after the falling edge and may drive
-only a small load, so the tap word is registered at their pins (P3). It then
-takes two more register stages on its way to the 2 x 2T multipliers.
+The sky130 macros return data after the falling edge and may drive only a
+small load, so their read data is buffered at the pins and registered in the
+half cycle that follows (P3). The floorplan does not hold the P3 registers at
+the pins, and the placer puts some of them more than a millimetre away. On the
+routed 33% layout the worst read path still keeps +2.02 ns at ss with the
+SRAMs' typical delays taken 1.75 times (``make sram_paths``). The tap word then
+takes two more register stages on its way to the 2 x 2T multipliers. The P1
+address registers of a queue pair drive both of its macros, which stand in
+different tiers, and have the whole cycle for it.
 
 Memories
 --------
@@ -558,12 +564,167 @@ inserts the chains.
 Floorplan
 ---------
 
-The outline and channel widths are derived in the floorplan section of the
-flow notes from the first synthesis. The macros stand in three tiers,
-unrotated, with each tier's orientation turning the data pins that it uses
-toward the logic channels.
+The outline is fixed at RTL freeze by a starting utilization of 46%: the
+synthesized standard cells with scan (426,514 um2 for commit 394bb0e) over the
+core area less the ten macros (2,563,907 um2), at 1.6 : 1. That gives a core of
+2363.0 x 1479.7 um and, with a 10 um margin, a die of 2383.1 x 1500.6 um
+(3,576,080 um2), which the specification's limits carry as the goal
+``die_area_um2`` of at most 3,580,000 um2. The macros take 73% of that core,
+and they block met1 to met4, on which every signal runs, so the floorplan
+decides the routing.
 
-.. list-table:: Macro tiers
+Port buses
+~~~~~~~~~~
+
+Every queue macro is read on both ports, and the sky130 macro has the data
+pins of its two ports on opposite long edges. Its port A (port 0) carries the
+write data and one read, its port B (port 1) the other read. The table gives
+the buses of one macro of each kind, in orientation N, as
+``scripts/floorplan_buses.py`` reads them from the abstracts and the
+synthesized netlist. The same script lists every macro's buses for any
+floorplan record.
+
+.. list-table:: SRAM port buses in orientation N
+   :header-rows: 1
+
+   * - macro
+     - bus
+     - bits in use
+     - edge
+     - unit
+   * - queue (six)
+     - write data ``din0``
+     - 32 (30 samples, 2 zero)
+     - south
+     - ``frc_win_rd`` (write registers)
+   * - 
+     - read data ``dout0``
+     - 30
+     - south
+     - ``frc_win_rd`` (P3 registers, line caches)
+   * - 
+     - address ``addr0``, selects
+     - 9, 2
+     - 7 on the west side, 2 south
+     - ``frc_win_rd``
+   * - 
+     - read data ``dout1``
+     - 30
+     - north
+     - ``frc_win_rd`` (P3 registers, line caches)
+   * - 
+     - address ``addr1``, select
+     - 9, 1
+     - 5 on the east side, 2 north, 2 south
+     - ``frc_win_rd``
+   * - vector RAM
+     - ``din0``, ``dout0``, ``addr0``
+     - 32, 32, 9
+     - south, address 7 west
+     - ``frc_blend``
+   * - coefficient RAM (three)
+     - ``din0``, ``dout0``, ``addr0``
+     - 32, 32, 8
+     - south, address 7 west
+     - ``frc_regs`` (writes), ``frc_coef`` (tap word)
+
+The line caches of a lane (luma or chroma) take the read data of that lane's
+three queue macros, 180 bits from six edges. A macro's two data edges always
+face two different bands, so in every arrangement at least 90 bits of each
+lane must cross a tier through a gap between two macros, whichever band holds
+the caches. The arrangements differ in how many bands a lane spreads over. Other buses
+cross a tier too: in the mixed arrangement the 96-bit tap word (from channel 1
+to the filter), the write data of ``u_ram_prv0_y``, the shared address and
+select nets of the pairs whose macros stand in two tiers, and the two port B
+address bits of each middle-tier macro, which lie on its port A edge. That is
+about 250 to 300 bits across the middle tier and 150 to 200 across the south
+tier.
+
+.. list-table:: Queue read data by band, in bits (scripts/floorplan_buses.py on each floorplan record)
+   :header-rows: 1
+
+   * - arrangement
+     - luma
+     - chroma
+     - bits that must cross a tier
+   * - mixed (the plan's tiers)
+     - 60 in channel 1, 90 in channel 2, 30 in the south strip
+     - 30, 90, 60
+     - 90 a lane
+   * - lanes: one tier a lane, port A of both into channel 2
+     - 90 in channel 1, 90 in channel 2
+     - 90 in channel 2, 90 in the south strip
+     - 90 a lane
+   * - columns: each pair in one tier, both pairs' port A into one channel
+     - 60 north, 90 in channel 1, 30 in channel 2
+     - 30, 90, 60
+     - 90 a lane
+   * - center: lanes north and south of the coefficient tier
+     - 90 north, 90 in channel 1
+     - 90 in channel 2, 90 south
+     - 90 a lane
+
+Supply and demand
+~~~~~~~~~~~~~~~~~
+
+At 46% the lower tiers leave 314 um of gap width each, the north tier 241 um,
+and the bands about 210 um of height. After the power grid a micron of gap
+carries 2.17 vertical tracks on met2 and 1.04 on met4 (with the met4 straps
+every 108.56 um), so a lower tier can pass about 1,000 tracks and the north
+tier about 760, less some four met2 tracks at each strap's via stacks and
+less the cells' own wiring in the gaps. In a band, met3 loses two of every
+eight tracks where a strap's via stacks cross it. The router counts met4 at
+its least pitch, so its overflow figures are not on this basis. The global routes of every
+arrangement at 46% asked for about 1,000 to 1,100 tracks across each lower
+tier at the busiest cut, far beyond the 90 bits a lane plus some 60 address
+and control bits that the buses themselves need. Most of that is logic that
+the placer spreads along the 2.4 mm bands: the line caches of a lane straddle
+their tier (in ``lanes``, 175 of the 940 nets across the luma tier belong to
+the luma previous-field cache, and 328 of the 1,178 across the chroma tier to
+the chroma caches), and the filter, the blend and the addressing stretch along
+the whole band. The run
+records ``route_46_arrangements``, ``route_46_straps`` and ``route_46_caches``
+give the figures of each attempt.
+
+.. list-table:: Global routes at 46% (commit 394bb0e), gcell edges short after rerouting
+   :header-rows: 1
+
+   * - attempt
+     - mixed
+     - lanes
+     - columns
+     - center
+   * - met4 straps every 27.14 um
+     - 24,584
+     - 21,230
+     - 20,792
+     - 26,958
+   * - met4 straps every 108.56 um
+     - 15,579
+     - 16,467
+     - 14,096
+     - 15,806
+
+The arrangements differ by less than the spread of the router: the mixed
+arrangement moved from 22,823 to 28,797 tracks of overflow at the end of global routing
+between two runs whose floorplans differ by half a micron in one gap. The
+sparser met4 straps take a third off the overflow of every arrangement, and a
+pitch of 217.12 um gains nothing more, so what remains is the crossing demand
+itself. Holding the line caches in regions of channel 2, or placing their
+registers there first, made the placement worse (143,363 tracks of overflow
+and more). The mixed arrangement stays, since no other does better at 46% and
+its band heights and gap widths follow the demand measured on it.
+
+The 46% outline therefore does not route, and the goal ``die_area_um2`` stays
+open in the pending list with these figures. With the sparser straps the mixed
+arrangement routes clean up to 35% in a trial, and the routed layout takes
+33%, where routing and timing close with a margin against the router's spread
+(run record ``route_33``): a core of 2483.5 x 1553.1 um and a die of
+2503.7 x 1574.0 um (3,940,761 um2, 10% over the goal). The voltage drop with
+met4 straps every 108.56 um is {IR} of the supply against the 3% budget (run
+record ``signoff_routed_33``).
+
+.. list-table:: Macro tiers of the mixed arrangement
    :header-rows: 1
 
    * - tier
@@ -572,17 +733,19 @@ toward the logic channels.
      - faces
    * - north
      - vector RAM (west), three coefficient RAMs (east)
-     - N
+     - FN, N, FN, N
      - port 0 down into channel 1
    * - middle
-     - current-field pair, one previous-field macro
-     - FS
+     - ``cur_y``, ``cur_c``, ``prv0_y``
+     - FS, S, FS
      - port A up into channel 1, port B down into channel 2
    * - south
-     - three previous-field macros
-     - N
+     - ``prv0_c``, ``prv1_y``, ``prv1_c``
+     - N, FN, N
      - port B up into channel 2, port A down into the south strip
 
-Frame-store and vector inputs are on the west edge, the output stream on the
-east edge, and AXI4-Lite, clocks and resets on the north edge. Scan ports are
-on the south edge. Signals use met1 to met4, and the power grid met4 and met5.
+The band heights and gap widths of this arrangement follow the measured
+demand of each region (flow notes, Room between the SRAMs). Frame-store and
+vector inputs are on the west edge, the output stream on the east edge, and
+AXI4-Lite, clocks and resets on the north edge. Scan ports are on the south
+edge. Signals use met1 to met4, and the power grid met4 and met5.
