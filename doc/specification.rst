@@ -721,7 +721,7 @@ arrangement routes clean up to 35% in a trial, and the routed layout takes
 33%, where routing and timing close with a margin against the router's spread
 (run record ``route_33``): a core of 2483.5 x 1553.1 um and a die of
 2503.7 x 1574.0 um (3,940,761 um2, 10% over the goal). The voltage drop with
-met4 straps every 108.56 um is {IR} of the supply against the 3% budget (run
+met4 straps every 108.56 um is 0.05% of the supply against the 3% budget (run
 record ``signoff_routed_33``).
 
 .. list-table:: Macro tiers of the mixed arrangement

@@ -60,10 +60,18 @@ Checks
      - Every beat of each field matches the model and each field takes at
        most 1,250,000 cycles
      - the field's last expected beat changed
+   * - ``check_taps3``
+     - The testbench with the dut at ``TAPS_PER_FIELD = 3`` on the runs
+       ``clamps``, ``stripe_edges``, ``stripe_caches``, ``odd_width`` and
+       ``random_stalls``, whose cases the model writes at three taps
+     - Every run ends in ``BENCH PASS`` with all of its case's output beats
+       checked, and shows the bench and the dut at three taps
+     - the expected output computed at four taps, with the cases labelled
+       three-tap
 
 The fault target of each check carries its name with ``_fault`` added, such
-as ``check_scan_fault``. ``make checks`` runs all six checks and
-``make check_faults`` all six fault targets.
+as ``check_scan_fault``. ``make checks`` runs all seven checks and
+``make check_faults`` all seven fault targets.
 Each check works in its own folder under ``build/checks`` and writes its
 logs there. A check that cannot run (a missing netlist, a bench that prints
 no verdict or none of the lines a check reads) fails.
@@ -262,12 +270,26 @@ with ``+cases=build/cases``. It passes when the run ends in ``BENCH PASS``,
 the bench reports 1,036,800 output beats checked (the whole field), and the
 figure ``field_cycles`` is at most 1,250,000.
 
+Three-tap build
+---------------
+
+Sign-off does not let the testbench override the dut's parameters, so the
+three-tap build is set from a second top, ``frc_taps3``
+(``tests/taps3/frc_taps3.sv``). It sets ``TAPS_PER_FIELD`` of the dut and the
+bench's own ``TAPS`` to 3 with ``defparam`` and prints both. On every run the
+model writes the cases again into ``build/checks/taps3/cases``
+(``model/gen_cases.py --taps 3``). The tables are the four-tap ones, and the
+three-tap build ignores their taps ``t3`` and ``t7``. The bench refuses a case
+whose taps word differs from its ``TAPS``, so the fault target labels
+four-tap output as three-tap, and the bench must stop at the first beat that
+differs. CI runs the check and its fault target.
+
 Results
 -------
 
 The RTL is that of commit 394bb0e, the last RTL change. The rows are the
-routed hand-off layout at 22% of commit dada0e1, taken with the variables of
-``make signoff`` after the recorded sign-off run. CI repeats the reset state,
+routed hand-off layout at 33% of commit a11e6eb, taken with the variables of
+``make signoff`` before the recorded sign-off run. CI repeats the reset state,
 the scan shift and the stream comparison on the placed 46% layout of every
 build. Times are wall-clock times.
 
@@ -297,9 +319,9 @@ build. Times are wall-clock times.
      - 1 s
    * - power
      - routed, tt parasitics
-     - active 69.86 mW of standard cells (clock 18.96), idle 4.10 mW (5.9%)
+     - active 71.94 mW of standard cells (clock 19.45), idle 4.33 mW (6.0%)
      - passes
-     - 165 s
+     - 190 s
    * - flops behind clock gates
      - routed netlist
      - 92.5% (7,047 under root gates, 67 under inferred gates alone, 578
@@ -308,8 +330,8 @@ build. Times are wall-clock times.
      - with power
    * - port clocks
      - routed, ss parasitics
-     - ``clk`` 4.203 to 4.428 ns at 360 registers, skew 0.225 ns;
-       ``ctl_clk`` skew 0.034 ns
+     - ``clk`` 3.883 to 4.062 ns at 360 registers, skew 0.179 ns;
+       ``ctl_clk`` skew 0.028 ns
      - passes
      - 2 s
    * - whole field, smooth
@@ -323,6 +345,11 @@ build. Times are wall-clock times.
        1,048,088, ``alt_h8_v6`` 1,091,013, every beat checked
      - passes
      - 230 s
+   * - three-tap build
+     - RTL at ``TAPS_PER_FIELD = 3``
+     - 5 runs, 47,976 beats checked
+     - passes
+     - 5 s
 
 The earliest ``clk`` port registers are the sequencer's gate enables, which
 stand next to the root gates at the clock entry and so get the shortest
@@ -330,7 +357,7 @@ branches. The tree builder bounds the skew over all sinks, not over this
 subset, so the ECO stage of the layout balances them (run record
 ``eco_port_clocks``).
 
-Every fault target was run on the routed 22% layout of commit dada0e1, with
+Every fault target was run on the routed 33% layout of commit a11e6eb, with
 the variables of ``make signoff``, and each check refused its fault.
 
 .. list-table::
@@ -347,9 +374,11 @@ the variables of ``make signoff``, and each check refused its fault.
    * - ``check_power_fault``
      - idle power 65.0% of active, 1.5% of flops gated
    * - ``check_port_clocks_fault``
-     - ``clk`` skew 1.784 ns
+     - ``clk`` skew 1.660 ns
    * - ``check_field_fault``
      - the bench stops at beat 1,036,799
+   * - ``check_taps3_fault``
+     - ``clamps`` stops at beat 2 (luma 1023 against 152)
 
 Sign-off's own checks
 ---------------------
@@ -364,8 +393,9 @@ its own (500 ps from the mean in a design with macros), where the limit here
 comes from the port budgets and is tighter.
 
 The command passes its early checks on the placed layout of both kits in CI.
-Its whole recorded run on the routed 22% layout (run record
-``signoff_routed_22``) ended SIGNOFF PASS with 29 checks passed.
+Its whole recorded run on the routed 33% layout (run record
+``signoff_routed_33``) ends SIGNOFF OPEN: every check passes but the goal for
+the die area, which is pending.
 
 Known gaps
 ----------
@@ -386,9 +416,16 @@ matters as well.
   a ``clk`` edge. Zero-delay simulation copies the default geometry where
   silicon could copy a mixture of bits, so the bench shows the hazard through
   the default copy, and the three-cycle wait covers both.
-* Field-number differences of exactly 8 below or 7 above the header, the
-  edges of the skip rule, are not among the bench's cases.
-* The build with ``TAPS_PER_FIELD = 3`` was synthesized at the first freeze
-  (22,699 cells) and has never been simulated.
+* The build with ``TAPS_PER_FIELD = 3`` passes five runs on the RTL
+  (``check_taps3``) with four-tap tables. It has not been synthesized since
+  the first freeze (22,699 cells), and sign-off runs only the four-tap build.
+* The 46% outline does not route (pending row ``frc:goals:die_area_um2``).
+  Placement regions for the filter and the P3 and P4 registers were not
+  tried in the mixed arrangement, and the columns arrangement, which routed
+  with less overflow at 33% and 36% but missed setup at global route, was
+  not taken further (design review R19 and R20).
+* The SRAMs have typical timing views only. Sign-off times the paths through
+  them as estimates, and ``make sram_paths`` gives their margin with the SRAM
+  delays taken 1.75 times (+2.02 ns at the worst read path of the 33% layout).
 * The workload run takes 50,801 cycles rather than about 40,000, since 11,105
   of them load the 768 coefficient words before field 0.

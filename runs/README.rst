@@ -137,34 +137,80 @@ the kit's calibre extraction after detailed routing. Setup is at
      - 2 (2)
      - 0 (router), 0 (KLayout)
      - 536,456 um2 (sign-off)
+   * - four arrangements at 46%, met4 straps 27.14 um (``route_46_arrangements``)
+     - global route
+     - -3.264 to +0.677 ns
+     -
+     - 23,215 to 28,798 (20,792 to 26,958 after rerouting)
+     -
+     -
+   * - met4 straps 108.56 um, four arrangements at 46% (``route_46_straps``)
+     - global route
+     - -0.229 to +0.103 ns
+     -
+     - 16,072 to 21,569 (14,096 to 18,901 after rerouting)
+     -
+     -
+   * - line caches in regions or seeded, 46% (``route_46_caches``)
+     - global route
+     -
+     -
+     - 97,013 to 144,957
+     -
+     -
+   * - placed, met4 straps 108.56 um, 46% (a11e6eb)
+     - placement, ideal clocks
+     - +0.311 ns, 0
+     -
+     -
+     -
+     -
+   * - 26% to 40%, met4 straps 108.56 um (``route_33``)
+     - detailed route
+     - -0.153 to +0.631 ns (flow)
+     - -0.060 to +0.056 ns (flow)
+     - 3 to 7,423
+     - 0 up to 35%, stopped above
+     -
+   * - hand-off layout, 33% (``route_33``)
+     - views, sign-off
+     - +0.310 ns, 0 (sign-off)
+     - +0.105 ns (sign-off)
+     - 237 (241 after rerouting)
+     - 0 (router), 0 (KLayout, after the ECO's hole fill)
+     - 543,704 um2 (sign-off)
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
 the first global route, Outline trials at global route, First routed layout,
 the three attempts at 46% (``route_46_buffering``, ``route_46_channels``
 and ``route_46_density``), the floorplan by routing demand (``route_30``),
-and the routes with previous-field reads on port A (``route_22``). The
-overflow of the attempts is that of the first route. The 46% outline does not
-route, and the hand-off layout is the variant at 22%, shown below (met4, met5
-and the cells, drawn by ``flow/picture.tcl`` at 2.4 um a pixel from the final
-DEF).
+the routes with previous-field reads on port A (``route_22``), the three
+attempts at 46% with the frozen netlist (``route_46_arrangements``,
+``route_46_straps`` and ``route_46_caches``) and the sweep that found the 33%
+layout (``route_33``). The overflow of the earlier attempts is that of the
+first route, of the later ones that at the end of global routing. The 46%
+outline does not route, and the hand-off layout is the variant at 33%, shown
+below (met4, met5 and the cells, drawn by ``flow/picture.tcl`` at 2.4 um a
+pixel from the final DEF).
 
 .. image:: frc_routed.png
    :width: 640
 
-The whole recorded sign-off of the 22% layout (SIGNOFF PASS, 29 checks
-passed) is summarized in the record ``signoff_routed_22``, and its main
-figures are in ``signoff.csv``, which later runs are held to. The earlier
-sign-off of the 30% layout, before the RTL changes of the second plan
-reading, is kept in ``signoff_routed_30``.
+The whole recorded sign-off of the 33% layout (SIGNOFF OPEN, every check
+passed but the goal for the die area) is summarized in the record
+``signoff_routed_33``, and its main figures are in ``signoff.csv``, which later
+runs are held to. The sign-offs of the 22% layout and, before the RTL changes
+of the second plan reading, of the 30% layout are kept in
+``signoff_routed_22`` and ``signoff_routed_30``.
 
 The placed 46% rows come from the placement step's own timing on placement
 estimates. The first of them missed on one path, from the previous-field
 intake's line count through a 12-bit subtraction into its room register, and
 commit 394bb0e moved the line taken in that cycle from the subtraction into
-the compare. The second misses by 0.473 ns on the filter's adder tree, within
-the 5% of the period that the placed target allows, and the routed layout
-meets setup there with 0.220 ns to spare.
+the compare. The second missed by 0.473 ns on the filter's adder tree, within
+the 5% of the period that the placed target allows. With the sparser met4
+straps the same netlist meets setup at placement with 0.311 ns to spare.
 
 The ECO that brought the ``clk`` skew at the port registers within its limit
 is recorded in ``eco_port_clocks``. The ECO stage also repairs the test_mode
