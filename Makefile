@@ -58,6 +58,7 @@ all: timing picture check_floorplan equiv sta_ihp routed
 # The routed views and their checks, at the utilization that routes
 routed:
 	$(MAKE) UTILIZATION=$(ROUTED_UTILIZATION) timing check_floorplan check_floorplan_open views sram_paths routed_picture
+	$(MAKE) check_views
 
 # Run-time kit views
 
@@ -309,11 +310,11 @@ spef_option = $(if $(1),--spef $(1))
 
 .PHONY: checks check_faults check_xstates check_xstates_fault check_streams check_streams_fault check_scan \
         check_scan_fault check_power check_power_fault check_port_clocks check_port_clocks_fault check_field \
-        check_field_fault check_taps3 check_taps3_fault
+        check_field_fault check_taps3 check_taps3_fault check_views check_views_fault
 
 checks: check_xstates check_streams check_scan check_power check_port_clocks check_field check_taps3
 check_faults: check_xstates_fault check_streams_fault check_scan_fault check_power_fault check_port_clocks_fault \
-              check_field_fault check_taps3_fault
+              check_field_fault check_taps3_fault check_views_fault
 
 # Four-state reset check on the RTL
 
@@ -425,6 +426,30 @@ check_taps3_fault:
 	fi
 	grep -q "^FAIL  [a-z_]*: BENCH FAIL .*: output beat [0-9]* (field " $(CHECKS)/taps3_fault.txt
 	echo "the three-tap check refused the four-tap output, as it must"
+
+# Hand-off views against the layout they came from: the abstract's pins and obstructions against the DEF, the
+# Liberty arcs of a few ports of each interface against the routed timing at each corner, and the merged GDS's
+# SRAMs and outline. CHECK_VIEWS is the folder of the views, those of the routed utilization unless set.
+CHECK_VIEWS ?= $(BUILD)/flow/utilization_$(ROUTED_UTILIZATION)/final
+
+check_views: scripts/check_views.py scripts/view_timing.tcl
+	python3 scripts/check_views.py --views $(CHECK_VIEWS) --kit $(KIT_VIEWS) --out $(CHECKS)/views
+
+check_views_fault: scripts/check_views.py scripts/view_timing.tcl scripts/damage_views.py
+	mkdir -p $(CHECKS)
+	python3 scripts/damage_views.py $(CHECK_VIEWS) $(CHECKS)/views_damaged --move-pin s_axil_awvalid \
+		--scale-arcs m_out_tvalid:1.2 --empty-cell sky130_sram_1kbyte_1rw1r_32x256_8
+	if python3 scripts/check_views.py --views $(CHECKS)/views_damaged --kit $(KIT_VIEWS) --out $(CHECKS)/views_fault \
+		| tee $(CHECKS)/views_fault.txt; then \
+		echo "the view check passed a moved pin, scaled arcs and an empty SRAM"; exit 1; \
+	fi
+	grep -q "^FAIL  abstract: s_axil_awvalid is on the north side in the DEF and on the south side in the LEF" \
+		$(CHECKS)/views_fault.txt
+	for corner in ss tt ff; do \
+		grep -q "^FAIL  timing $$corner: m_out_tvalid rise output to clk" $(CHECKS)/views_fault.txt || exit 1; \
+	done
+	grep -q "^FAIL  gds: sky130_sram_1kbyte_1rw1r_32x256_8 holds" $(CHECKS)/views_fault.txt
+	echo "the view check refused the moved pin, the scaled arcs and the empty SRAM, as it must"
 
 # Sign-off from the committed files: the routed hand-off layout, the sign-off command on both kits, and the
 # project's own checks on the routed netlist and its parasitics

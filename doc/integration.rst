@@ -74,6 +74,66 @@ Only the wrappers differ between the kits. Every other RTL file is common.
 Synthesis adds enable clock gates below the root gates, ``sdlclkp_2`` on
 sky130 and ``slgcp_1`` on IHP.
 
+Pins
+----
+
+Signal pins stand on the block's edges, on met3 on the west and east edges and
+on met2 on the north and south edges, and stay off the stretches where the
+vector RAM and the third coefficient RAM lie flush with the west and east
+edges. The supply pins are the met5 straps over the whole block. The abstract
+(``frc.lef``) obstructs met1 to met4 over the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
+     - ``s_cur_*``, ``s_prv_*``, ``mv_*``
+     - met3
+   * - east
+     - ``m_out_*``
+     - met3
+   * - north
+     - ``s_axil_*``, ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
+     - met2
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - met2
+
+Port budgets
+------------
+
+Each interface leaves the outside a share of its clock's cycle, in both
+directions, and the block meets the rest at every corner. The budgets hold
+with a ``buf_4`` driving each input and 20 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside's share (input and output delay)
+   * - ``s_cur_*``, ``s_prv_*``
+     - ``clk``
+     - 6.0 ns
+   * - ``mv_*``
+     - ``clk``
+     - 5.3 ns
+   * - ``m_out_*``
+     - ``clk``
+     - 6.7 ns
+   * - ``s_axil_*``
+     - ``ctl_clk``
+     - 13.3 ns
+   * - scan ports and other inputs, functional mode
+     - their clock
+     - half the cycle
+   * - every port, scan shift
+     - 40 ns
+     - 20 ns
+
 Clocks and resets at the pins
 -----------------------------
 
@@ -83,9 +143,36 @@ of ``clk`` and lagging it by 0 to 0.6 ns at the block's pins. The block's
 timing closes against exactly that window, and a wider one needs new timing.
 In scan shift both clocks run at 25 MHz with the same lag.
 
+The parent balances its own clock to the block's insertion delays, from the
+pin to the registers' clock pins (whole sign-off run of the 33% layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 4.07 ns
+     - 2.27 ns
+     - 1.50 ns
+   * - ``ctl_clk``
+     - 3.77 ns
+     - 2.23 ns
+     - 1.57 ns
+
 The resets are asynchronous and active low, and each may be asserted alone.
 The block synchronizes their release, so a transfer may be offered from the
 first cycle after a reset input rises and is taken two to three cycles later.
+A core reset (``rst_n``) alone drops the field in progress, the queues, the
+output FIFO and any held header or window beat, and keeps the registers and
+the coefficient table. The sources may carry on sending, and the block
+resumes at the first field that all three deliver. A control reset
+(``ctl_rst_n``) alone returns the registers to their defaults and drops a
+pending AXI4-Lite transfer, while the core finishes its field and starts no new
+one until the control domain is out of reset. The first access after either
+is an ordinary one (Pileus-FRC specification, Resets).
 
 Sources
 -------
@@ -118,3 +205,62 @@ SRAM, the static drop inside the block is 0.05% at the worst point (whole
 sign-off run of the 33% layout, run record ``signoff_routed_33``). A parent
 that feeds the straps only at their ends would see more. The chip's own drop
 adds to the block's, so the 3% limit is to be shared between the levels.
+
+.. list-table:: Power of the routed 33% layout
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - whole block on the workload, tt, 5 mW for each SRAM
+     - 141.4 mW
+     - sign-off
+   * - standard cells, active part of the workload
+     - 71.9 mW (clock 19.4 mW)
+     - ``make check_power``
+   * - standard cells, idle window
+     - 4.3 mW (6.0% of active)
+     - ``make check_power``
+
+Clock gating and idle
+---------------------
+
+Four root clock gates next to the ``clk`` entry (intake, front end, back end,
+output) and one for ``ctl_clk`` close when their group has no work, and
+synthesis adds enable gates below them: 92.5% of the flops are behind a gate.
+A valid on any input or a pending coefficient access opens the gates, and a
+ready is low while its group is gated, so nothing needs to be done outside.
+
+Scan
+----
+
+Scan uses mux-D flops in eight chains of the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 (``scan_in[0]`` to ``scan_out[0]``)
+     - ``ctl_clk``
+     - 133
+   * - 1 to 7
+     - ``clk``
+     - 1,079 to 1,080 each, 7,559 in all
+
+In shift both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are high,
+every clock gate passes its clock and the reset synchronizers are bypassed.
+In functional use ``scan_en`` and ``test_mode`` are held low. ``make
+check_scan`` shifts a pattern through every chain of the routed netlist.
+
+Known misses
+------------
+
+Both stand in the pending list with their figures.
+
+* The die is 2503.7 x 1574.0 um (3,940,761 um2), 10% over the goal of
+  3,580,000 um2 that the specification's 46% outline sets, because that outline
+  does not route on met1 to met4 (run records ``route_46_*`` and ``route_33``).
+* A 1080i field overruns its slot when neighbouring block vectors differ by
+  more than 24 pixels across the whole field (Sources above).

@@ -407,11 +407,11 @@ matters as well.
   across the whole field overrun the 1.25 million cycles (``alt_h16`` takes
   1,482,978 and ``alt_h32`` 1,634,963, RTL of 394bb0e). They are listed in
   ``signoff/pending`` and are not part of ``check_field``.
-* Seven mutants survive the bench: a redundant term of the intake's busy
-  flag, the output gate's hang-over (two), a stripe-start bit that is always
-  0, an extra lowest-priority prefetch, a current-field cache fill from port A
-  that the read policy never reuses, and ``advance`` of the read plan stuck
-  at 1. None of them changes an output beat in any run.
+* Seven mutants survive the bench (table below). Each was applied by hand
+  to a copy of the RTL, and all twelve runs pass on every copy. Five change
+  nothing at the ports, and two change only the timing of readies or of
+  output beats, where the interface and the specification leave it free. No
+  run was added for them.
 * The control reset is swept around a field start in whole cycles, 1 ns after
   a ``clk`` edge. Zero-delay simulation copies the default geometry where
   silicon could copy a mixture of bits, so the bench shows the hazard through
@@ -429,3 +429,65 @@ matters as well.
   delays taken 1.75 times (+2.02 ns at the worst read path of the 33% layout).
 * The workload run takes 50,801 cycles rather than about 40,000, since 11,105
   of them load the 768 coefficient words before field 0.
+
+The survivors carry their numbers from the sign-off's mutant list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no run fails
+   * - 7
+     - ``fld_pending | head_valid`` stuck at 0 in the busy flag of
+       ``u_win_in_cur``
+     - A held beat sits in registers on the ungated clock, and its field
+       marker is combinational. A skip needs the intake gate only while the
+       previous-field intake holds its own marker, which keeps the gate open.
+       When the current-field intake holds a beat alone, the gate closes, and
+       the readies rise one cycle after the next input valid instead of at
+       once. Beats before a marker are then dropped after that valid. The
+       interface gives no latency for this, only the 2 cycles of a header at
+       the idle block, which the copy also meets.
+   * - 18
+     - bit 1 of ``walk_x`` stuck at 0 where the walk moves to a new line or
+       stripe
+     - Every stripe starts at a multiple of 4 (``8sn - 4``). The bit is 1
+       only in the value written after the last pixel of a field, which the
+       next field start overwrites unused.
+   * - 23
+     - ``prv_miss & p0_prv_prefetch2`` stuck at 1
+     - Every entry of a pair becomes a lowest-priority prefetch, so a port may
+       read a cached beat again, or a line of an unused cache, instead of a
+       missing beat two ahead. The address always belongs to the entry's tag,
+       so the data stays right and only stalls change. Fields with slopes up
+       to 2 take the same cycles within 3. ``odd_width`` field 1 (random
+       vectors) takes 6,822 cycles against 6,739, a copy of the case whose
+       field 3 has a slope of 3 takes 6,693 against 6,547, and the 1080i
+       ``alt_h12`` field 1,230,003 against 1,208,457, still within 1,250,000.
+   * - 25
+     - chroma bit 4 of port A's fill of current-field cache entry 7 stuck at 0
+     - Port A reads a second needed current-field beat, and only a line
+       start needs two (beat 0, entries 0, 3, 6 and 9). Entry 7 holds beats
+       1, 4, 7 and so on of cache 2, which port B prefetches in time. A count
+       in a copy of the RTL found port A fills of entries 3, 6 and 9 alone, in
+       all twelve runs.
+   * - 91
+     - ``hold_out[1]`` stuck at 0
+     - The output gate closes two cycles sooner. It clocks only the output
+       FIFO's write side, which is written only while a field is active, so
+       only power changes.
+   * - 97
+     - ``hold_out != 2'd0`` inverted in the hang-over count
+     - The output gate stays open from the first field on, which costs idle
+       power and nothing else.
+   * - 109
+     - ``advance`` stuck at 1 for ``f4c_need_cur``
+     - In a stall the entry in F4c takes the line count of the entry behind
+       it in F4b. Only a line start uses the count, and the entry behind a
+       line start is always the next pixel of the same line, with the same
+       count, because stripes are at least 6 columns wide and the blend sends
+       the first two pixels of a line back to back. A count in a copy of the
+       RTL found up to 479 such stalls in a run, none with a different count
+       behind.

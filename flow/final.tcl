@@ -12,12 +12,22 @@ write_db $final/frc.odb
 write_def $final/frc.def
 write_verilog $final/frc.v
 write_verilog -include_pwr_gnd $final/frc_power.v
-write_abstract_lef $final/frc.lef
+# The abstract obstructs met1 to met4 over the whole block, not just where wires run, so that the parent
+# routes nothing through it
+write_abstract_lef -bloat_occupied_layers $final/frc.lef
 
 # The hand-off constraints are the functional ones, with scan_en held low again as in the committed file.
+# The driving cell is written with the library of the corner loaded first, which a session at another corner
+# does not have, so the library name is taken out.
 set_case_analysis 0 [get_ports scan_en]
 write_sdc $final/frc.sdc
 unset_case_analysis [get_ports scan_en]
+set sdc_file [open $final/frc.sdc]
+set sdc [read $sdc_file]
+close $sdc_file
+set sdc_file [open $final/frc.sdc w]
+puts -nonewline $sdc_file [regsub -all {\-library \S+ } $sdc {}]
+close $sdc_file
 report_design_area
 
 extract_spef $final
