@@ -481,6 +481,265 @@ vertical difference within the clamp. Larger differences over a whole field do
 not fit with the six queue macros. Such differences at an object edge cost a
 few stalls each and are absorbed by the margin of about 200,000 cycles.
 
+Vector differences beyond 24 pixels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section works out why a whole field whose block vectors alternate by more
+than 24 pixels overruns, and whether deeper previous-field line caches could
+carry it. The answer is that the reads would fit but the caches would not.
+
+Take a field at phase 128 whose scaled block vectors alternate between -32 and
++32 pixels from one block column to the next. The blend turns this into a
+triangle along each line. The displacement rises by 8 pixels per pixel for
+eight pixels and falls by 8 for the next eight, so the samples of a previous
+line move 9 columns forward per pixel and then 7 columns back. A field that
+alternates between -64 and +64 pixels blends to a ramp of 16 pixels per pixel,
+and the temporal scaling clamps it to 32 pixels pixel by pixel. It becomes a
+trapezoid that holds -32 or +32 pixels for five pixels around each block centre
+and crosses between them in four steps of 16 pixels. Its swing is the same as
+at 32 pixels, with twice the slope and flat tops.
+
+The previous-field window holds three columns per beat, so in stripe 1 the -32
+and +32 field moves the lowest sample of pixels 109 to 116 through window
+columns 27, 36, 45 and on to 90. Its beat moves from 9 to 30, three beat
+boundaries per pixel. The read plan needs only the beat that the samples land
+in (``jb``) and the one after it when the pixel straddles two beats, which
+happens when the chroma fraction is not zero and the lowest sample is not the
+first of its beat. At phase 128 and whole-pixel vectors the chroma fraction is
+always zero, so each line needs one beat per pixel. We also count fields with a
+quarter pixel added to every scaled displacement, which straddle as an ordinary
+field does.
+
+Demand at one pixel per cycle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The four previous lines of a pixel are consecutive, so two of them start in
+each pair, and beats ``j`` and ``j + 1`` of a line lie in different pairs. The
+read side has four ports, two in each pair. Port A also takes the queue writes,
+55 beats per 96-pixel stripe line (0.57 per cycle), so 3.43 beats per cycle are
+left for reads on average. The table counts the previous-field beats for stripe
+1 from the model's sample positions. A cache that reads every beat that the
+samples cross is listed as contiguous, and a cache that holds columns
+``x - 32`` to ``x + 32`` of each line as a deep cache.
+
+.. list-table:: Previous-field beats per cycle, stripe 1 (96 pixels), four lines
+   :header-rows: 1
+
+   * - block vectors, scaled
+     - beat boundaries crossed per line and pixel, peak
+     - present caches, peak (per pair)
+     - present caches, mean
+     - contiguous, peak (per pair)
+     - contiguous, mean
+     - deep cache, mean over the stripe line
+   * - -32 and +32, whole pixels
+     - 3
+     - 4 (2)
+     - 4.00
+     - 12 (6)
+     - 10.6
+     - 2.13
+   * - -32 and +32, plus a quarter pixel
+     - 3
+     - 8 (4)
+     - 6.50
+     - 12 (6)
+     - 10.6
+     - 2.27
+   * - -64 and +64, whole pixels
+     - 6
+     - 4 (2)
+     - 2.04
+     - 24 (12)
+     - 11.4
+     - 2.20
+   * - -64 and +64, plus a quarter pixel
+     - 6
+     - 8 (4)
+     - 3.21
+     - 24 (12)
+     - 11.4
+     - 2.21
+
+With the present three-beat caches, a whole-pixel field at -32 and +32 needs a
+new beat in every line for every pixel, in the falling spans too, because the
+samples jump back past the cache. That takes both ports of both pairs in every
+cycle. The pixels still issue, but the queue writes, which yield to these
+reads, wait until the next stripe line starts. There the line residency holds
+the first pixel until line ``y + 8`` is written, one beat per cycle, so each
+stripe line takes 96 + 55 = 151 cycles, as measured. With a quarter pixel
+added, a pixel needs up to four beats in one pair and stalls as well. The clamp
+helps the -64 and +64 field, whose flat tops need a beat only every third
+pixel.
+
+A deep cache reads each beat of a line once. In the steady state a line then
+takes a new beat every third pixel, 1.33 beats per cycle for the four lines as
+in a smooth field, and the mean over a stripe line rises to about 2.2 because
+every stripe line starts with empty caches. Together with the writes that is
+2.7 to 2.8 of the four ports.
+
+Cache depth
+^^^^^^^^^^^
+
+At the bottom of a falling span a pixel reads near column ``x - 32``, and a few
+pixels later the rising span reaches ``x + 32``. So the cache of a line must
+hold every beat from column ``x - 32`` to ``x + 32``, and prefetch one beat
+past that. That is 24 beats a line (23 without the extra beat), up to 23 beats
+ahead of the beat that the pixel reads.
+
+The table gives the cycles of one field. The measured column comes from the
+testbench's ``hd1080i`` run with a longer watchdog on the present RTL, on fields
+from ``model/gen_stress.py`` and ``model/gen_wide.py``. The other columns come
+from a cycle model (``scripts/cache_depth.py``) that applies the issue rules of the read
+side to one line of every stripe, with the prefill and line starts of the
+measured smooth field added. On the six fields measured it lies 0.3% to 3.9%
+above the present RTL. Its figures for deeper caches are estimates.
+
+.. list-table:: Cycles of a 1080i field by cache depth in beats per line
+   :header-rows: 1
+
+   * - block vectors, scaled
+     - measured, 3
+     - model, 3
+     - model, 12
+     - model, 16
+     - model, 20
+     - model, 24
+   * - -16 and +16, whole pixels
+     - 1,482,978
+     - 1,487,429
+     - 1,048,409
+     - 1,048,409
+     - 1,048,409
+     - 1,048,409
+   * - -32 and +32, whole pixels
+     - 1,634,963
+     - 1,639,169
+     - 1,358,369
+     - 1,119,689
+     - 1,048,409
+     - 1,048,409
+   * - -32 and +32, plus a quarter pixel
+     - 1,852,749
+     - 1,865,429
+     - 1,511,189
+     - 1,378,889
+     - 1,217,429
+     - 1,216,889
+   * - -64 and +64, whole pixels
+     - 1,193,323
+     - 1,240,109
+     - 1,048,409
+     - 1,048,409
+     - 1,048,409
+     - 1,048,409
+   * - -64 and +64, plus a quarter pixel
+     - 1,487,878
+     - 1,499,849
+     - 1,313,009
+     - 1,172,609
+     - 1,173,689
+     - 1,172,609
+
+Every field fits its 1.25 million cycles from a depth of 20 beats. The
+whole-pixel field at -64 and +64 already fits with the present caches, because
+of its flat tops, but the same field with a quarter pixel added does not. The
+stalls that remain at 20 beats fall in the first eight pixels of each stripe
+line, whose caches start empty.
+
+Area
+^^^^
+
+A beat holds 30 bits of luma and 30 of chroma, so a line cache of 20 beats has
+1,200 data flops and the four previous lines 4,800, against 720 today. We
+assume a scan flop of 30 um2 and a 2:1 fill multiplexer of 11.3 um2 per bit.
+With an even depth each entry is filled from one pair only, from its port A or
+port B register. Each line selects two words (beats ``jb`` and ``jb + 1``) of
+60 bits from its entries, with (D - 1) / 3 four-input multiplexers of 22.5 um2
+per bit, rounded up. Each entry keeps a valid bit and a 6-bit beat tag, and we
+allow 10,000 um2 for hits, the prefetch pointer and grants. The present caches
+(36,500 um2 for the two lanes) and their tags are subtracted. All figures are
+estimates (``scripts/cache_area.py``).
+
+.. list-table:: Deeper previous-field caches against the outline
+   :header-rows: 1
+
+   * - depth
+     - data and tag flops
+     - cells added
+     - cells with scan
+     - share of the 46% outline
+     - share of the 33% layout
+     - die at 33%
+   * - 16
+     - 4,328
+     - 194,500 um2
+     - 621,000 um2
+     - 66.6%
+     - 48.0%
+     - 4,533,000 um2
+   * - 20
+     - 5,400
+     - 259,100 um2
+     - 685,600 um2
+     - 73.5%
+     - 53.0%
+     - 4,730,000 um2
+   * - 24
+     - 6,472
+     - 312,900 um2
+     - 739,400 um2
+     - 79.3%
+     - 57.2%
+     - 4,895,000 um2
+
+The placement area of the 46% outline is 932,650 um2, of which the cells with
+scan take 426,514 um2 (45.7%). A depth of 20 fills 73.5% of it. That outline
+does not route at 45.7% already, and the added logic is the kind that crosses
+the SRAM tiers, since each entry is filled from read registers on both long
+edges of its macros. On the 33% layout the same cells fill 53.0% of the
+1,293,217 um2 between the macros, while the mixed arrangement routes clean only
+up to 35%. Keeping 33% would take a die of about 2745 x 1723 um (4,730,000
+um2), 32% over the specification's die-area limit of 3,580,000 um2. The 4,500
+flops that it adds would also take the scan chains from about 1,080 to about
+1,720 flops each, against the limit of about 1,100.
+
+Pixel select
+^^^^^^^^^^^^
+
+The pixel select runs in P3, from the read registers and the caches to the P4
+registers. Each line picks one of three entries, the source (port A, port B or
+the cache), a sample out of five and the line's tap. In placed timing at ss of
+the present netlist on the 46% outline the worst select path (chroma sample D)
+takes 10.19 ns against 11.98 ns required, so 1.79 ns remain, and the other
+samples keep 2.30 to 3.10 ns. The path starts at the plan register that steers
+the select, whose decoded selects fan out to every entry. A 20-entry select
+adds two levels of four-input multiplexers (about 1.4 ns), one more buffer
+level on the entry index, which then drives about seven times as many inputs
+(about 0.5 ns), and longer wires across caches about seven times as large. That
+does not fit in the 1.79 ns (estimate).
+
+A register stage after the select would make the path from P0 to the output
+register ten cycles, against the nine that the window queues and the output
+formatter are sized for. To keep nine, the two words of each line would be
+picked in P1 and P2 from the entry index in the read plan. A cache fill lands
+three cycles after its grant, so the beats granted in the two cycles before
+would have to be forwarded from the read registers. That adds about 960 flops
+and 40,000 um2 (estimate) to the figures above.
+
+Outcome
+^^^^^^^
+
+No depth fits. Caches of 16 beats or fewer leave the quarter-pixel field at -32
+and +32 at 1.38 million cycles or more, and even they fill 66.6% of the 46%
+outline. From 20 beats every field fits its cycles, but the block then needs
+73.5% of the 46% outline, which does not route at 45.7%, or a die 32% over the
+limit at 33%, and its pixel select no longer fits the nine-cycle pipeline
+without 960 more flops. The block therefore keeps its three-beat caches. A
+field fits while neighbouring block vectors differ by at most 24 pixels
+horizontally after scaling, and larger differences at object edges are absorbed
+by the margin of about 200,000 cycles.
+
 Coefficient access
 ------------------
 
