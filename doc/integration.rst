@@ -21,18 +21,53 @@ limits.
 
    * - view
      - file
+     - made by
+     - compared with when built (``make check_views``, part of ``make routed``)
    * - layout
-     - ``frc.gds`` (cells and SRAMs merged), ``frc.def``
+     - ``frc.def``
+     - ``make final``
+     - the reference for the other views, written from the final database
    * - abstract
      - ``frc.lef``
+     - ``make final``
+     - the DEF's pins: the same 335 signal and 2 supply pins, each on the same
+       layer and side with the same shape (110 on met2 north, 18 on met2 south,
+       36 on met3 east, 171 on met3 west, VDD and VSS on met5), the die as its
+       size, and met1 to met4 obstructed over the whole outline
    * - routed netlist
      - ``frc.v``, and ``frc_power.v`` with supply connections
+     - ``make final``
+     - ``frc.v`` is read with each corner's parasitics for the timing below,
+       and sign-off's LVS compares the layout with the final netlist;
+       ``frc_power.v`` is not compared
    * - parasitics
      - ``frc_ss_100C_1v60.spef``, ``frc_tt_025C_1v80.spef``, ``frc_ff_n40C_1v95.spef``
-   * - timing views
-     - ``frc_ss_100C_1v60.lib``, ``frc_tt_025C_1v80.lib``, ``frc_ff_n40C_1v95.lib``
+     - ``make final``
+     - read without error in the timing comparison; the completeness of the
+       annotation is not checked
    * - constraints
      - ``frc.sdc`` (functional mode), and ``constraints/frc_shift.sdc`` for scan shift
+     - ``make final``
+     - read in a session of each corner alone
+   * - timing views
+     - ``frc_ss_100C_1v60.lib``, ``frc_tt_025C_1v80.lib``, ``frc_ff_n40C_1v95.lib``
+     - ``make timing_models``
+     - the routed timing at the same corner on 38 arcs (19 ports of the five
+       interfaces, rise and fall) within 10 ps plus 1%: setup arcs within 2.3
+       ps, clock-to-output arcs within 54.8 ps at ss, 32.7 ps at tt and 22.4 ps
+       at ff once the late derate of 1.05 is applied, which the views leave out
+       of their clock-to-output arcs, so the parent applies its own
+   * - layout stream
+     - ``frc.gds`` (cells and SRAMs merged)
+     - ``make gds``
+     - the DEF: the top cell's box is the die, and it holds 3 full layouts of
+       ``sky130_sram_1kbyte_1rw1r_32x256_8`` and 7 of
+       ``sky130_sram_2kbyte_1rw1r_32x512_8`` with the outlines of their LEF
+
+The first comparison found two faults in the views, which the final step now
+avoids: the abstract obstructed met1 to met4 only where wires ran (93 to 99%
+of the outline), and the constraints named the slow library in their driving
+cells, so a session at tt or ff alone stopped reading them.
 
 The IHP reference netlist is ``build/synth/ihp/frc.v`` (``make synth_ihp``),
 with its post-synthesis timing in ``build/synth/ihp/timing.txt``
