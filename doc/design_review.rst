@@ -6,9 +6,9 @@ concrete cases through it: ordinary operation, limits with errors and mode
 changes, and the area and timing budgets. The table keeps each finding with the
 case that broke the plan, its severity, the fix now in the specification, and
 the test or run that covers it. R11 to R14 came from a second reading of the
-plan after the first routed layout, and R15 to R25 from a review of the
-floorplan derivation (specification, Floorplan) by an engineer who had no
-part in it, given only the requirements and that derivation. Bench runs are those of the top-level
+plan after the first routed layout. R15 to R25 come from a review of the
+floorplan derivation (Pileus-FRC specification, Floorplan) that worked from
+the requirements and that derivation alone. Bench runs are those of the top-level
 testbench. The status of each covering test is given in the README's results
 table.
 
@@ -265,8 +265,9 @@ table.
        every stage meets setup at sign-off.
      - Sign-off timing, ``make sram_paths``.
 
-Two smaller corrections were made without a number. The outline at 46% is
-3.54 mm² (2.38 x 1.49 mm), and the tap word runs along channel 1 rather than
+Two smaller corrections were made without a number. The core at 46% was
+3.54 mm² (2.38 x 1.49 mm) for the first synthesis (3.50 mm² for the frozen
+netlist), and the tap word runs along channel 1 rather than
 straight down into the east region. The claim that the SRAM address pins need
 drivers with 40 ps transitions at ss was not taken as a finding, because
 sign-off holds pins with a slew limit that no cell meets to the limit in the

@@ -970,8 +970,8 @@ between two runs whose floorplans differ by half a micron in one gap. The
 sparser met4 straps take a third off the overflow of every arrangement, and a
 pitch of 217.12 um gains nothing more, so what remains is the crossing demand
 itself. Holding the line caches in regions of channel 2, or placing their
-registers there first, made the placement worse (143,363 tracks of overflow
-and more). The mixed arrangement stays, since no other does better at 46% and
+registers there first, made the placement worse (97,013 to 144,957 tracks of
+overflow). The mixed arrangement stays, since no other does better at 46% and
 its band heights and gap widths follow the demand measured on it.
 
 The 46% outline therefore does not route, and the goal ``die_area_um2`` stays

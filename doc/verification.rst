@@ -7,7 +7,7 @@ sign-off command, which repeats the bench on the netlists and judges the
 layout. A few properties of the block fall between the two. The bench starts
 every run with the resets and never looks at an output while it is unknown,
 it checks one kit at a time, and its fields are far smaller than the 1080i
-field the block is built for. Nobody measures the idle power that the clock
+field the block is built for. No other check measures the idle power that the clock
 gates are there to save, and the scan chains are stitched and counted but
 never shifted. The checks below cover these, and the skew at the port
 registers against the port budgets. Each one is a make target, and each has a
@@ -407,8 +407,9 @@ matters as well.
   across the whole field overrun the 1.25 million cycles (``alt_h16`` takes
   1,482,978 and ``alt_h32`` 1,634,963, RTL of 394bb0e). They are listed in
   ``signoff/pending`` and are not part of ``check_field``.
-* Seven mutants survive the bench (table below). Each was applied by hand
-  to a copy of the RTL, and all twelve runs pass on every copy. Five change
+* Seven mutants survive the bench (table below), four of the 30 drawn over
+  all modules and three of the 20 in control logic. Each was applied to a copy
+  of the RTL, and all twelve runs pass on every copy. Five change
   nothing at the ports, and two change only the timing of readies or of
   output beats, where the interface and the specification leave it free. No
   run was added for them.

@@ -144,7 +144,7 @@ the kit's calibre extraction after detailed routing. Setup is at
      - 23,215 to 28,798 (20,792 to 26,958 after rerouting)
      -
      -
-   * - met4 straps 108.56 um, four arrangements at 46% (``route_46_straps``)
+   * - met4 straps 108.56 um, four arrangements at 46%, and mixed at 217.12 um (``route_46_straps``)
      - global route
      - -0.229 to +0.103 ns
      -

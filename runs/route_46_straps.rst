@@ -78,5 +78,6 @@ itself, which the straps do not change: the tiers are still crossed by about
 1,100 tracks. The 46% outline still misses by more than 14,000 gcell edges.
 
 The straps matter much more where the demand is close to the supply. With
-them, the mixed arrangement that routed at 22% routes at up to 35%
-(``route_35``), and the voltage drop of that layout is in its sign-off record.
+them, the mixed arrangement that routed at 22% routed clean up to 35% in a
+trial and is laid out at 33% (``route_33``). The voltage drop of that layout,
+0.048%, is in its sign-off record (``signoff_routed_33``).
