@@ -820,6 +820,60 @@ reset synchronizers are bypassed. No chain ends on a synchronizer's first
 stage. The RTL declares the scan ports and ties ``scan_out`` low, and the flow
 inserts the chains.
 
+Budgets and margins
+-------------------
+
+The interfaces leave the outside a share of their clock's cycle, in both
+directions, and the block keeps the rest. The scan ports and any other port
+get half of their clock's cycle, and in shift every port gets 20 ns of the
+40 ns cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside
+     - inside
+   * - window streams, in and ready
+     - ``clk``, 13.333 ns
+     - 6.0 ns
+     - 7.333 ns
+   * - vector link
+     - ``clk``
+     - 5.3 ns
+     - 8.033 ns
+   * - output stream
+     - ``clk``
+     - 6.7 ns
+     - 6.633 ns
+   * - AXI4-Lite
+     - ``ctl_clk``, 26.666 ns
+     - 13.3 ns
+     - 13.366 ns
+
+The budgets count from the mean clock arrival at the registers, so a port
+register whose clock comes early or late takes that from its port's share. The
+spread of arrivals at a clock's port registers may be 5% of that clock's
+tightest inside budget, 0.332 ns for ``clk`` and 0.668 ns for ``ctl_clk``. For
+``clk`` that is about the 0.4 ns of setup uncertainty that every path already
+gives up.
+
+A 1080i field has 1,036,800 output pixels in a slot of 1.25 million cycles at
+60 fields per second, so the block must deliver at least 829.4 pixels per
+thousand cycles, and the limit is 830. The smooth field takes 1,048,409 cycles
+(Throughput), which leaves a margin of 201,591 cycles for stalls at object
+edges.
+
+The 7,559 scan flops of ``clk`` share seven chains of 1,079 to 1,080, and the 133 of
+``ctl_clk`` take one. A chain of at most about 1,100 flops shifts in 44 us at
+the 40 ns shift clock.
+
+The die adds 10 um on each side of the core for the pins and for the wires to
+the SRAMs' outer pins, and the core edges are snapped to the site and row grid
+(0.46 um and 2.72 um), which gives the 2383.1 x 1500.6 um die of the 46%
+outline.
+
 Floorplan
 ---------
 
