@@ -49,7 +49,7 @@ define stamp
 endef
 
 .PHONY: all routed kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
-        cts cts_repair global_route route eco final timing_models gds views sram_paths picture routed_picture \
+        cts cts_repair global_route route eco final timing_models gds views sram_paths crossing_census picture routed_picture \
         check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci signoff clean FORCE
 FORCE:
 
@@ -207,6 +207,20 @@ $(FINAL)/frc.gds: $(FINAL)/frc.def scripts/merge_gds.py
 views: final timing_models gds
 
 # Setup into and out of every SRAM at ss on the routed parasitics, also with the SRAM delays derated
+# Nets across the SRAM tiers and bands by class, and the cells that the layout adds, at global route
+crossing_census: $(REPORTS)/crossing_census.txt
+$(REPORTS)/crossing_census.txt: $(FLOW_DIR)/9_global_route.odb scripts/crossing_census.py flow/export_def.tcl
+	for stage in 4_global_place 8_cts_repair 9_global_route; do \
+		EXPORT_ODB=$(FLOW_DIR)/$$stage.odb EXPORT_DEF=$(FLOW_DIR)/$$stage.def \
+			$(call layout_step,flow/export_def.tcl,$(REPORTS)/export_$$stage.log); \
+	done
+	python3 scripts/crossing_census.py $(FLOW_DIR)/9_global_route.def --lef $(KIT_VIEWS)/lef \
+		--cell-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --netlist $(SYNTH_DIR)/frc.v \
+		--strap-pitch $(or $(MET4_PITCH),108.56) --guides $(REPORTS)/9_global_route.guide \
+		--guide-def $(FLOW_DIR)/8_cts_repair.def \
+		--stages $(FLOW_DIR)/4_global_place.def $(FLOW_DIR)/6_placed.def $(FLOW_DIR)/8_cts_repair.def > $@.new
+	mv $@.new $@
+
 sram_paths: $(REPORTS)/sram_paths.txt
 $(REPORTS)/sram_paths.txt: $(FINAL)/frc.def scripts/sram_paths.tcl
 	$(call layout_step,scripts/sram_paths.tcl,$(REPORTS)/sram_paths.log)

@@ -1,0 +1,5 @@
+# DEF of one stage's database, for the scripts that read DEF
+
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+read_db $::env(EXPORT_ODB)
+write_def $::env(EXPORT_DEF)
