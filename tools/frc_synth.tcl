@@ -60,6 +60,16 @@ foreach gate [get_cells -quiet {u_cg_*}] {
 
 read_sdc -read_dir /opt/signoff constraints/frc_func.sdc
 
+# Clock gates for the enable registers (the GATES variant)
+# gatesyn gates no enable that comes from registers behind a reset that it takes as untimed, and the reset ports
+# carry only a delay bound. The variant gives them the same half-cycle budget as an input delay, for synthesis
+# alone. Layout and sign-off keep the bound.
+if {[info exists ::env(FLOW_SYNTH_GATES)] && $::env(FLOW_SYNTH_GATES) ne ""} {
+    unset_path_exceptions -from [get_ports {rst_n ctl_rst_n}]
+    set_input_delay 6.667 -clock clk [get_ports rst_n]
+    set_input_delay 13.333 -clock ctl_clk [get_ports ctl_rst_n]
+}
+
 # The IHP reference is never laid out, so its netlist carries its own buffer trees on the reset and other
 # wide nets, and its post-synthesis timing needs no ideal nets.
 if {$kit eq "ihp"} {
