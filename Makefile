@@ -10,8 +10,12 @@ include tools/tools.mk
 BUILD := build
 STAMPS := $(BUILD)/stamps
 KIT_VIEWS := $(BUILD)/kit/sky130
-SYNTH_DIR := $(BUILD)/synth/sky130
-IHP_DIR := $(BUILD)/synth/ihp
+# GATES=1 synthesizes with clock gates in place of the registers' enable multiplexers, a variant whose netlist
+# and layout get folders of their own. The outline stays that of the frozen netlist.
+GATES ?=
+SYNTH_VARIANT := $(if $(GATES),_gates)
+SYNTH_DIR := $(BUILD)/synth/sky130$(SYNTH_VARIANT)
+IHP_DIR := $(BUILD)/synth/ihp$(SYNTH_VARIANT)
 # The layout is made at the target utilization of 46%, or at UTILIZATION for a variant, in a folder of its own.
 # The routed stages of the default goal use ROUTED_UTILIZATION, the highest that routed clean.
 UTILIZATION ?=
@@ -20,10 +24,10 @@ ROUTED_UTILIZATION := 0.33
 # strap pitch other than the grid's (MET4_PITCH, in um) get a folder of their own too.
 PLAN ?=
 MET4_PITCH ?=
-FLOW_DIR := $(BUILD)/flow$(if $(UTILIZATION),/utilization_$(UTILIZATION))$(if $(PLAN),/plan_$(PLAN))$(if $(MET4_PITCH),/met4_$(MET4_PITCH))
-LAYOUT_STAMPS := $(if $(UTILIZATION)$(PLAN)$(MET4_PITCH),$(FLOW_DIR)/stamps,$(STAMPS))
+FLOW_DIR := $(BUILD)/flow$(if $(UTILIZATION),/utilization_$(UTILIZATION))$(if $(PLAN),/plan_$(PLAN))$(if $(MET4_PITCH),/met4_$(MET4_PITCH))$(if $(GATES),/gates)
+LAYOUT_STAMPS := $(if $(UTILIZATION)$(PLAN)$(MET4_PITCH)$(GATES),$(FLOW_DIR)/stamps,$(STAMPS))
 REPORTS := $(FLOW_DIR)/reports
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR := $(BUILD)/equiv$(SYNTH_VARIANT)
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_SKY130 := $(call design_files,designs/frc.json)
@@ -37,6 +41,7 @@ export FLOW_NETLIST := $(SYNTH_DIR)/frc.v
 export FLOW_UTILIZATION := $(UTILIZATION)
 export FLOW_PLAN := $(PLAN)
 export FLOW_MET4_PITCH := $(MET4_PITCH)
+export FLOW_SYNTH_GATES := $(GATES)
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds their hash and is rewritten
 # only when the hash differs, so a touched but unchanged file starts nothing.
@@ -72,23 +77,23 @@ $(KIT_VIEWS)/done: $(STAMPS)/kit.sha
 # Synthesis
 
 synth: $(SYNTH_DIR)/frc.v
-$(STAMPS)/synth.sha: FORCE $(KIT_VIEWS)/done
-	$(call stamp,synth,tools/frc_synth.tcl designs/frc.json $(RTL_SKY130) $(SDC) $(wildcard $(KIT_VIEWS)/*/*))
-$(SYNTH_DIR)/frc.v: $(STAMPS)/synth.sha
+$(STAMPS)/synth$(SYNTH_VARIANT).sha: FORCE $(KIT_VIEWS)/done
+	$(call stamp,synth$(SYNTH_VARIANT),tools/frc_synth.tcl designs/frc.json $(RTL_SKY130) $(SDC) $(wildcard $(KIT_VIEWS)/*/*))
+$(SYNTH_DIR)/frc.v: $(STAMPS)/synth$(SYNTH_VARIANT).sha
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,sky130,$(SYNTH_DIR),$(KIT_VIEWS),$(RTL_SKY130))
 
 synth_ihp: $(IHP_DIR)/frc.v
-$(STAMPS)/synth_ihp.sha: FORCE
-	$(call stamp,synth_ihp,tools/frc_synth.tcl designs/frc_ihp.json $(RTL_IHP) $(SDC))
-$(IHP_DIR)/frc.v: $(STAMPS)/synth_ihp.sha
+$(STAMPS)/synth_ihp$(SYNTH_VARIANT).sha: FORCE
+	$(call stamp,synth_ihp$(SYNTH_VARIANT),tools/frc_synth.tcl designs/frc_ihp.json $(RTL_IHP) $(SDC))
+$(IHP_DIR)/frc.v: $(STAMPS)/synth_ihp$(SYNTH_VARIANT).sha
 	mkdir -p $(IHP_DIR)
 	$(call synthesize,ihp,$(IHP_DIR),-,$(RTL_IHP))
 
 sta_ihp: $(IHP_DIR)/timing.txt
-$(STAMPS)/sta_ihp.sha: FORCE $(IHP_DIR)/frc.v
-	$(call stamp,sta_ihp,flow/ihp_synth_timing.tcl $(SDC) $(IHP_DIR)/frc.v)
-$(IHP_DIR)/timing.txt: $(STAMPS)/sta_ihp.sha
+$(STAMPS)/sta_ihp$(SYNTH_VARIANT).sha: FORCE $(IHP_DIR)/frc.v
+	$(call stamp,sta_ihp$(SYNTH_VARIANT),flow/ihp_synth_timing.tcl $(SDC) $(IHP_DIR)/frc.v)
+$(IHP_DIR)/timing.txt: $(STAMPS)/sta_ihp$(SYNTH_VARIANT).sha
 	IHP_NETLIST=$(IHP_DIR)/frc.v IHP_REPORTS=$(IHP_DIR) openroad -no_splash -threads 8 -exit flow/ihp_synth_timing.tcl > $(IHP_DIR)/timing.log 2>&1
 	{ grep -E "^(wns|tns|worst slack)" $(IHP_DIR)/timing.log; grep -E "group|VIOLATED|MET" $(IHP_DIR)/timing_groups.txt; } > $@.new
 	cat $@.new
@@ -273,9 +278,9 @@ layout_fault: $(FLOW_DIR)/6_placed.odb flow/timing.tcl
 # Equivalence of the placed, scan-stitched netlist with the RTL, functional mode (scan_en low)
 
 equiv: $(EQUIV_DIR)/run.log
-$(STAMPS)/equiv.sha: FORCE $(FLOW_DIR)/6_placed.odb
-	$(call stamp,equiv,$(FLOW_DIR)/6_placed.v $(RTL_SKY130) $(EQUIV_JOB) scripts/strip_scan_outputs.py)
-$(EQUIV_DIR)/run.log: $(STAMPS)/equiv.sha
+$(STAMPS)/equiv$(SYNTH_VARIANT).sha: FORCE $(FLOW_DIR)/6_placed.odb
+	$(call stamp,equiv$(SYNTH_VARIANT),$(FLOW_DIR)/6_placed.v $(RTL_SKY130) $(EQUIV_JOB) scripts/strip_scan_outputs.py)
+$(EQUIV_DIR)/run.log: $(STAMPS)/equiv$(SYNTH_VARIANT).sha
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call reference,$(EQUIV_DIR)/in/ref.v,$(RTL_SKY130),$(EQUIV_LIBS))
 	python3 scripts/strip_scan_outputs.py $(FLOW_DIR)/6_placed.v $(EQUIV_DIR)/in/placed.v

@@ -75,6 +75,12 @@ if {[llength $macros] != 10} {
     error "expected 10 SRAM macros, found [llength $macros]"
 }
 
+# The outline was fixed at RTL freeze by the synthesis of commit 394bb0e, so a netlist of another synthesis
+# (the GATES variant) is laid out in the same outline.
+set frozen_cell_area 426514.06
+set netlist_area $cell_area
+set cell_area $frozen_cell_area
+
 set core_area [expr {$macro_area + $cell_area / $utilization}]
 set core_width [snap_down [expr {sqrt($core_area * $aspect)}] $site_width]
 set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
@@ -284,6 +290,9 @@ if {[dict exists $plan_groups $plan_name]} {
 # Record of the derivation
 set record [open $reports/floorplan.txt w]
 puts $record [format "cell area with scan     %10.1f um2" $cell_area]
+if {abs($netlist_area - $cell_area) > 0.1} {
+    puts $record [format "netlist area with scan  %10.1f um2" $netlist_area]
+}
 puts $record [format "macro area              %10.1f um2" $macro_area]
 puts $record [format "core                    %10.1f x %.1f um (%.3f)" $core_width $core_height [expr {$core_width / $core_height}]]
 if {$generic} {
