@@ -8,7 +8,9 @@ case that broke the plan, its severity, the fix now in the specification, and
 the test or run that covers it. R11 to R14 came from a second reading of the
 plan after the first routed layout. R15 to R25 come from a review of the
 floorplan derivation (Pileus-FRC specification, Floorplan) that worked from
-the requirements and that derivation alone. Bench runs are those of the top-level
+the requirements and that derivation alone. R26 to R38 come from a review of
+the derivation for the area recovery at the 46% outline (Floorplan, from
+Crossing census at 46% on), done in the same way. Bench runs are those of the top-level
 testbench. The status of each covering test is given in the README's results
 table.
 
@@ -264,6 +266,112 @@ table.
        into P3, the tap word) have their margins in the specification, and
        every stage meets setup at sign-off.
      - Sign-off timing, ``make sram_paths``.
+   * - R26
+     - The derivation for the 46% outline rejected every combination of
+       candidates, but its combined row credited less than its parts: the
+       removals of each row together gave 838 tracks across the middle tier
+       and 817 across the south tier, inside the 83% bar, and no row
+       predicted the north tier or the bands.
+     - must-fix
+     - The combination is predicted class by class with the cache split, the
+       north tier and the bands. R19 adds more than it removes and the split
+       keeps the current caches whole (R31, R34), so the combination comes to
+       about 735, 860 to 955 and 840 to 960 tracks. Nothing acts on the north
+       tier, and every tier misses the targets of R27.
+     - ``scripts/crossing_census.py`` on the 46% runs, run record
+       ``route_46_area``.
+   * - R27
+     - The 83% bar rested on the spread of the overflow, which swings far more
+       than demand: placed and routed net counts differ by 2 to 3%, the 33%
+       layout uses 66 to 68% of each tier's supply and the 35% run, which does
+       not route, 72 to 77%.
+     - medium
+     - The targets are the shares of the 33% layout in each region, measured by
+       the same census on the 33% and 35% runs (514, 691 and 681 tracks at
+       46%). The 83% bar stays as the weaker one, and the lower tiers miss both.
+     - Census of the 33% and 35% runs.
+   * - R28
+     - The census gives a lower tier 1,016 free tracks, more than 314 um of gap
+       carries gross (1,008) before the strap via stacks.
+     - low
+     - None: the census counts whole gcells at the edges of the gaps and the
+       east region, and a difference under 2% changes no conclusion.
+     - None.
+   * - R29
+     - The buses across the tiers were given as 250 to 300 and 150 to 200 bits;
+       counted tier by tier they are about 239 and 143, and the port B address
+       pins on the south macros' port A edges were not listed.
+     - low
+     - The Port buses subsection gives the count of each tier.
+     - ``scripts/floorplan_buses.py``.
+   * - R30
+     - The split's area was 1,440 doubled flops, but the luma previous lines of
+       the mixed arrangement fill from three bands, so a full split doubles
+       1,800 bits (74,000 to 91,000 um2).
+     - low
+     - The split that is predicted keeps the current caches whole and adds
+       1,080 flops, at least 45,000 um2 without the copied select logic.
+     - None (not built).
+   * - R31
+     - The split's added wires were 88 a lane, but a current-field far edge
+       needs 44, and the far edges also need the select steering (25 to 60
+       wires a tier).
+     - low
+     - Recounted with the steering, for the cheapest split (R33).
+     - None (prediction only).
+   * - R32
+     - The split's removed tracks (354 at the south tier) counted 87 tracks of
+       the rest of the read unit that a split leaves in place; the named
+       classes are 271.
+     - low
+     - The prediction gives 271 to 354 and 129 to 188 removed.
+     - ``scripts/crossing_census.py``.
+   * - R33
+     - Cheaper splits were missed: current caches kept whole, and each far edge
+       sending 12- and 13-bit partial sums of the interpolation (48 and 52
+       wires a lane) rather than samples.
+     - low
+     - The prediction takes this split. It still leaves the lower tiers at 89
+       to 101% of supply.
+     - None (prediction only).
+   * - R34
+     - R19 was credited with the filter's 86 tracks in the east region, but a
+       filter held in channel 1 receives the 160 interpolated sample bits
+       across the middle tier from channel 2.
+     - medium
+     - The prediction puts the middle tier at about 1,110 tracks, worse than
+       the reference, so R19 is not laid out. Held regions also made the
+       placement worse in ``route_46_caches``.
+     - Prediction, run record ``route_46_caches``.
+   * - R35
+     - No candidate was checked against the bands, although channel 2 must lose
+       76 tracks and the split puts cache copies into channel 1 and the south
+       strip, which are already over.
+     - low
+     - The targets cover the bands. No candidate lowers channel 1 or the south
+       strip.
+     - Census of the bands.
+   * - R36
+     - Census figures did not add up: placement's repair area against the
+       rebuffer row, the reason rows against their total, and the north
+       tier's share within one unit (46%, not more than half).
+     - low
+     - Corrected, with the stage at which each figure is counted.
+     - None.
+   * - R37
+     - The specification said that synthesis adds enable gates below the root
+       gates, while 4,728 registers kept their enable multiplexers.
+     - low
+     - The Idle section says what synthesis gates, and the clock gates for the
+       enable registers are an attempt of their own.
+     - Run record ``route_46_area``.
+   * - R38
+     - The parts of a 1080i field's time (pixels, line starts, prefill) add up
+       to 1,058,600 cycles, more than the 1,048,409 measured.
+     - low
+     - The Throughput subsection states that about 10,000 cycles overlap other
+       work, and that where they fall was not measured.
+     - ``make check_field`` (hd1080i).
 
 Two smaller corrections were made without a number. The core at 46% was
 3.54 mm² (2.38 x 1.49 mm) for the first synthesis (3.50 mm² for the frozen

@@ -261,8 +261,9 @@ Clock gating and idle
 ---------------------
 
 Four root clock gates next to the ``clk`` entry (intake, front end, back end,
-output) and one for ``ctl_clk`` close when their group has no work, and
-synthesis adds enable gates below them: 92.5% of the flops are behind a gate.
+output) and one for ``ctl_clk`` close when their group has no work. With
+nine enable gates that synthesis adds below them, 92.5% of the flops are
+behind a gate.
 A valid on any input or a pending coefficient access opens the gates, and a
 ready is low while its group is gated, so nothing needs to be done outside.
 

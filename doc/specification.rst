@@ -425,7 +425,9 @@ neighbouring block vectors differ more, the front end stalls for each read that
 does not fit. Each stripe also needs a prefill of about ten previous-field
 lines (about 550 cycles at ``n = 12``) before its first pixel, and each stripe
 line waits one cycle at its start, because its four current lines need their
-first beat from one macro pair.
+first beat from one macro pair. For a 1080i field these parts add up to
+1,058,600 cycles against the 1,048,409 measured, so about 10,000 cycles of
+them overlap other work. Where the overlap falls was not measured.
 
 The limit lies in the blend's slope. When the scaled horizontal displacement
 rises by ``d`` pixels per output pixel, the previous-field samples move
@@ -805,8 +807,12 @@ closes a group's gate when the group has no work, a few cycles after its last
 activity. The sequencer, the gate enables and each port's ready and capture
 registers stay on the ungated clock. A ready is low while its group is gated,
 and a valid on any input or a pending coefficient access opens the gates.
-Synthesis adds enable gates below the root gates. The control domain has its
-own gate, opened by AXI4-Lite activity.
+Below the root gates the registers keep their enables as multiplexers: the
+synthesis of release 1.0 gates only 119 bits behind nine inferred gates, and
+4,728 registers are enable flops. The root gates hold 7,047 flops and the
+inferred gates alone 67 more, 92.5% in all (idle power check of release
+1.0). The control domain has its own gate,
+opened by AXI4-Lite activity.
 
 Scan
 ----
@@ -948,10 +954,12 @@ lane must cross a tier through a gap between two macros, whichever band holds
 the caches. The arrangements differ in how many bands a lane spreads over. Other buses
 cross a tier too: in the mixed arrangement the 96-bit tap word (from channel 1
 to the filter), the write data of ``u_ram_prv0_y``, the shared address and
-select nets of the pairs whose macros stand in two tiers, and the two port B
-address bits of each middle-tier macro, which lie on its port A edge. That is
-about 250 to 300 bits across the middle tier and 150 to 200 across the south
-tier.
+select nets of the pairs whose macros stand in two tiers, and the port B
+address bits that lie on a macro's port A edge. Counted tier by tier, that is
+about 240 bits across the middle tier (90 of read data, the 96-bit tap word,
+30 of write data, 21 shared address and select bits of pair 0 and two port B
+address bits) and about 145 across the south tier (90 of read data, 30 of
+write data, the 21 shared bits of pair 0 and two port B address bits).
 
 .. list-table:: Queue read data by band, in bits (scripts/floorplan_buses.py on each floorplan record)
    :header-rows: 1
@@ -989,8 +997,8 @@ less the cells' own wiring in the gaps. In a band, met3 loses two of every
 eight tracks where a strap's via stacks cross it. The router counts met4 at
 its least pitch, so its overflow figures are not on this basis. The global routes of every
 arrangement at 46% asked for about 1,000 to 1,100 tracks across each lower
-tier at the busiest cut, far beyond the 90 bits a lane plus some 60 address
-and control bits that the buses themselves need. Most of that is logic that
+tier at the busiest cut, far beyond the about 240 and 145 bits that the buses
+themselves need at the middle and south tiers. Most of that is logic that
 the placer spreads along the 2.4 mm bands: the line caches of a lane straddle
 their tier (in ``lanes``, 175 of the 940 nets across the luma tier belong to
 the luma previous-field cache, and 328 of the 1,178 across the chroma tier to
@@ -1062,3 +1070,280 @@ demand of each region (flow notes, Room between the SRAMs). Frame-store and
 vector inputs are on the west edge, the output stream on the east edge, and
 AXI4-Lite, clocks and resets on the north edge. Scan ports are on the south
 edge. Signals use met1 to met4, and the power grid met4 and met5.
+
+Crossing census at 46%
+~~~~~~~~~~~~~~~~~~~~~~
+
+To find what asks for the tracks across the tiers, every net of the 46%
+reference (mixed arrangement, met4 straps every 108.56 um, layout of commit
+e55dedb and RTL 394bb0e) was classed by ``scripts/crossing_census.py``. Each
+standard cell takes the unit of the nearest register, the buffers and
+inverters that the layout adds are looked through, so that a buffered net
+counts once with its original driver and loads, and the tracks of each net come
+from the route guides. The busiest cut of each tier is the one with the most
+met2 and met4 tracks, and each band's busiest cut runs across its length. The
+supply is that of ``scripts/congestion_regions.py``, the free tracks of the gaps
+and the east region after the grid.
+
+.. list-table:: Tracks at the busiest cut of each tier, by kind of net
+   :header-rows: 1
+
+   * - tier
+     - nets
+     - tracks
+     - supply
+     - within one unit
+     - between units
+     - SRAM buses
+     - clock
+   * - north
+     - 649
+     - 751
+     - 779
+     - 343
+     - 283
+     - 97
+     - 27
+   * - middle
+     - 928
+     - 1,034
+     - 1,016
+     - 544
+     - 323
+     - 126
+     - 41
+   * - south
+     - 1,031
+     - 1,135
+     - 1,016
+     - 642
+     - 384
+     - 69
+     - 40
+
+Nets that a unit sends to itself across a tier take 46% of the tracks at the
+north tier, 53% at the middle and 57% at the south. At the south tier the
+largest classes are the P3 read registers and the select logic that merges
+them (178 tracks), the addressing (121), the rest of
+the read unit (87), the filter (59) and the chroma previous-field cache (58
+within itself, 35 from the read registers). At the middle tier they are the
+addressing (103), the filter (86), the read unit (65, and 59 from the read
+registers to it) and the coefficient path (55). The SRAM buses take 6 to 12%
+of the tracks and the clock 4%. The bands are over the census's supply as well:
+channel 2 by 23% (233 tracks against 189), the south strip by 16%, channel 1
+by 9%, and the north strip by 17%. The busiest cuts of channel 2, the south
+strip and the south tier all lie at the wide gap east of ``u_ram_prv1_y``,
+where the placer stacks the chroma previous-field cache and its select
+between the read registers of ``u_ram_prv1_c`` above and below
+(``lanes_units_46.png`` shows the same for the lanes arrangement).
+
+The nets were already as many after placement (948 and 1,068 logical nets
+across the middle and south tiers), so the demand is set by where the
+placement puts each unit, and the route adds about 1.1 tracks a net. Every unit
+whose inputs come from both long edges of the queue macros (the read registers
+and select, the caches, the addressing of both ports) spreads over both sides
+of the tier, since its wire length is about the same anywhere between the two
+edges. The same census of the 33% layout finds nearly the same tracks (960 and
+940 at the lower tiers), which routes because its gaps are 38% wider.
+
+.. list-table:: Cells that the layout adds at 46%, by reason (census of the global-route stage)
+   :header-rows: 1
+
+   * - reason
+     - cells
+     - area um2
+     - added in global placement, placement, tree repair, route repair
+   * - buffering for slew, load and timing (rebuffer)
+     - 12,591
+     - 77,049
+     - 8,416, 0, 3,157, 1,018
+   * - slew repair on legal placement (load_slew)
+     - 2,068
+     - 14,874
+     - 0, 778, 58, 1,232
+   * - clock trees
+     - 625
+     - 11,098
+     - tree step
+   * - logic rebuilt by timing repair (remap)
+     - 1,628
+     - 9,538
+     - 0, 0, 898, 730
+   * - hold buffers
+     - 1,399
+     - 8,597
+     - 0, 0, 405, 994
+   * - port buffers, antenna cells, capacitance repair, ties and others
+     - 696
+     - 4,520
+     - 
+   * - total
+     - 19,007
+     - 125,676
+     - 
+
+At the end of global placement the layout has added 12,690 cells and a net
+77,149 um2 (20.4% of the 378,379 um2 that synthesis writes before the scan
+swap), mostly buffers on nets whose ends stand far apart. Later steps resize
+or remove part of them, so the rows above, which count the cells of the
+global-route stage, are not the sum of the stages. Of the logical nets, 2,057
+cross a tier, and 82% of them carry buffers, 7,018 in all
+(50,340 um2, with a median half-perimeter of 584 um), while 2,578 nets between
+two bands carry 3,393 and the 28,324 nets inside one band or tier 6,636. The
+scan enable tree takes 997 cells. Buffers carry the crossings rather than
+cause them: 77% of the tracks across each tier run on buffered nets, but
+without the buffers the same nets would cross.
+
+Targets for the 46% outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same census of the routed 33% layout and of the 35% run, whose detailed
+routing stopped at 8,029 violations, shows how much of each region's supply a
+route of this floorplan can use. The 33% layout, which routes clean, uses the
+shares in the table, and in the 35% run the tiers rise to 72% and 77% and
+channel 2 to 125%. A candidate for the 46% outline must therefore bring every region
+to the share of the 33% layout. The margin of a fifth that the router's spread
+between runs asks for gives 83% of supply, a weaker bar, and the lower tiers
+miss both.
+
+.. list-table:: Tracks at the busiest cut against supply
+   :header-rows: 1
+
+   * - region
+     - 33% layout (routes)
+     - 35% run (does not route)
+     - 46% reference
+     - target at 46% (share of the 33% layout)
+   * - north tier
+     - 768 of 1,170 (66%)
+     - 769 of 1,094 (70%)
+     - 751 of 779 (96%)
+     - 514
+   * - middle tier
+     - 960 of 1,406 (68%)
+     - 960 of 1,330 (72%)
+     - 1,034 of 1,016 (102%)
+     - 691
+   * - south tier
+     - 940 of 1,406 (67%)
+     - 1,023 of 1,330 (77%)
+     - 1,135 of 1,016 (112%)
+     - 681
+   * - channel 1
+     - 325 of 362 (90%)
+     - 327 of 338 (97%)
+     - 286 of 263 (109%)
+     - 237
+   * - channel 2
+     - 296 of 263 (112%)
+     - 329 of 263 (125%)
+     - 233 of 189 (123%)
+     - 212
+   * - south strip
+     - 357 of 376 (95%)
+     - 376 of 351 (107%)
+     - 350 of 301 (116%)
+     - 286
+
+The band supplies count met1 and met3 only where no rail or strap via stack
+lies, which the router's own capacities do not, so a band can carry more than
+100% of that figure. The tier supplies are the gaps' and the east region's
+free met2 and met4 tracks, less the straps. The demand at the busiest cut
+hardly moves with the outline (751 to 769 at the north tier, 940 to 1,135 at
+the lower tiers), because it follows from how each unit spreads, so a smaller
+outline misses by the supply that it loses. At 46% the lower tiers must lose a
+third and two fifths of their tracks, the north tier a third.
+
+Candidates for the 46% outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each candidate is predicted class by class from the census at 46%, with the
+classes that it removes, the nets that it adds, and the cell area that it
+changes. The line-cache split is taken in its cheapest form, which a review
+of the derivation proposed (design review, R33): the current-field caches stay
+whole, since their port A beats already cross raw as 30 read bits, and each
+far edge of a previous-field line selects its samples and sends a partial sum
+of the horizontal interpolation, 12 bits a luma line and 13 a chroma line, 48
+and 52 wires a lane and edge. The select steering to the far edges adds 25 to
+60 wires a tier. The split removes the read-register, select and cache
+classes of the previous field (271 tracks at the south tier, and up to 354 if
+the read registers' nets to the rest of the read unit go as well, 129 to 188
+at the middle tier).
+It touches neither the north tier nor the north strip.
+
+.. list-table:: Predicted tracks at the busiest cut at 46%, against the targets
+   :header-rows: 1
+
+   * - candidate
+     - north (target 514)
+     - middle (691)
+     - south (681)
+     - cell area
+   * - reference
+     - 751
+     - 1,034
+     - 1,135
+     - 
+   * - previous-field caches split by port edge, partial sums at the far edges
+     - 751
+     - 919 to 1,013
+     - 906 to 1,024
+     - +1,080 cache flops, at least +45,000 um2
+   * - columns arrangement (its census)
+     - 1,350
+     - 1,155
+     - 810
+     - none
+   * - filter held in channel 1 and the north gaps (R19)
+     - about 800
+     - about 1,110 (the 160 interpolated sample bits cross from channel 2)
+     - about 1,075
+     - none
+   * - pin windows beside each interface (R22)
+     - 751
+     - about 1,010
+     - about 1,100
+     - none
+   * - scan enable beside the root clock gates (R23)
+     - about 745
+     - about 1,015
+     - about 1,115
+     - none
+   * - clock trees built for the bands
+     - about 740
+     - about 1,015
+     - about 1,120
+     - part of 19,700 um2 of trees and hold buffers
+   * - clock gates for the 4,728 enable registers
+     - about the same
+     - about the same
+     - about the same
+     - about -41,000 um2 net of the gates
+   * - slew limit of the Liberty, so that repair sizes before it buffers
+     - the same
+     - the same
+     - the same
+     - part of 77,149 um2 of placement buffering
+   * - all of these but the columns arrangement and R19
+     - about 735
+     - 860 to 955
+     - 840 to 960
+     - about -40,000 um2
+
+The split brings the lower tiers to 89% to 101% of supply, so it would not
+pass even the weaker bar, and nothing touches the north tier, which stays at
+about 94%, because its crossings are the coefficient path, the blend and the
+filter in the north gaps. The combination misses the targets of the 33%
+layout by about 220 tracks at the north tier and 160 to 280 at each lower
+tier. Binding each line's reads to one port, which would spare the doubled
+cache entries, loads port A with half the reads on top of 0.57 writes a
+cycle. At a slope of 3 pixels (24 pixels between block vectors) the four
+ports carry 0.98 to 1.14 beats a cycle each, and the port A half would need
+1.12 to 1.29 (estimates from the demand at one pixel per cycle), so the
+24-pixel stress field would overrun its 1.25 million
+cycles. No candidate therefore goes ahead as a change of the
+read path, the RTL of commit 394bb0e stays, and so does the mixed
+arrangement. The changes that cost no function were still laid out at 46%,
+because their effect on placement can only be measured: clock trees built
+for the bands (run record ``route_46_trees``), the slew limit of the Liberty
+and clock gates for the enable registers (``route_46_area``).
