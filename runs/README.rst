@@ -179,6 +179,41 @@ the kit's calibre extraction after detailed routing. Setup is at
      - 237 (241 after rerouting)
      - 0 (router), 0 (KLayout, after the ECO's hole fill)
      - 543,704 um2 (sign-off)
+   * - reference for the area recovery, 46% (e55dedb)
+     - global route
+     - -0.051 ns, -0.051 ns
+     - +0.094 ns
+     - 18,270 (17,477), 15,579 after rerouting
+     -
+     - 553,606 um2
+   * - six clock-tree variants, 46% (``route_46_trees``)
+     - global route
+     - -1.253 to -0.147 ns
+     - +0.099 to +0.150 ns
+     - 16,402 to 19,545 at the end of global routing
+     -
+     -
+   * - slew limit 1.2 ns in the layout steps, 46% (``route_46_area``)
+     - global route
+     - -0.100 ns on real paths
+     - +0.135 ns
+     - 20,257 (19,143), 18,504 after rerouting
+     -
+     - 565,077 um2 (global placement)
+   * - clock gates for the enable registers, 46% (``route_46_area``)
+     - global route
+     - -0.217 ns, -0.217 ns
+     - +0.079 ns
+     - 11,077 (9,887), 10,323 after rerouting
+     -
+     - 546,372 um2 (global placement)
+   * - clock gates, outlines of 36%, 38% and 40% (``route_46_area``)
+     - global route
+     - -0.871, -0.285, -0.744 ns
+     - +0.145, +0.150, +0.040 ns
+     - 4,934, 4,110, 3,087 after rerouting
+     -
+     -
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
@@ -188,7 +223,8 @@ and ``route_46_density``), the floorplan by routing demand (``route_30``),
 the routes with previous-field reads on port A (``route_22``), the three
 attempts at 46% with the frozen netlist (``route_46_arrangements``,
 ``route_46_straps`` and ``route_46_caches``) and the sweep that found the 33%
-layout (``route_33``). The overflow of the earlier attempts is that of the
+layout (``route_33``), and the attempts of the area recovery at 46%
+(``route_46_trees`` and ``route_46_area``). The overflow of the earlier attempts is that of the
 first route, of the later ones that at the end of global routing. The 46%
 outline does not route, and the hand-off layout is the variant at 33%, shown
 below (met4, met5 and the cells, drawn by ``flow/picture.tcl`` at 2.4 um a
