@@ -1191,7 +1191,7 @@ cross a tier, and 82% of them carry buffers, 7,018 in all
 (50,340 um2, with a median half-perimeter of 584 um), while 2,578 nets between
 two bands carry 3,393 and the 28,324 nets inside one band or tier 6,636. The
 scan enable tree takes 997 cells. Buffers carry the crossings rather than
-cause them: 77% of the tracks across each tier run on buffered nets, but
+cause them. Of the tracks across each tier 77% run on buffered nets, but
 without the buffers the same nets would cross.
 
 Targets for the 46% outline
@@ -1260,7 +1260,7 @@ Candidates for the 46% outline
 Each candidate is predicted class by class from the census at 46%, with the
 classes that it removes, the nets that it adds, and the cell area that it
 changes. The line-cache split is taken in its cheapest form, which a review
-of the derivation proposed (design review, R33): the current-field caches stay
+of the derivation proposed (design review, R33). The current-field caches stay
 whole, since their port A beats already cross raw as 30 read bits, and each
 far edge of a previous-field line selects its samples and sends a partial sum
 of the horizontal interpolation, 12 bits a luma line and 13 a chroma line, 48
@@ -1344,6 +1344,16 @@ ports carry 0.98 to 1.14 beats a cycle each, and the port A half would need
 cycles. No candidate therefore goes ahead as a change of the
 read path, the RTL of commit 394bb0e stays, and so does the mixed
 arrangement. The changes that cost no function were still laid out at 46%,
-because their effect on placement can only be measured: clock trees built
-for the bands (run record ``route_46_trees``), the slew limit of the Liberty
-and clock gates for the enable registers (``route_46_area``).
+because their effect on placement can only be measured. They are the clock
+trees built for the bands (run record ``route_46_trees``), the slew limit of
+the Liberty and clock gates for the enable registers (``route_46_area``).
+
+The clock gates did better than predicted. Their census (``make
+crossing_census GATES=1``) finds 594, 959 and 999 tracks across the north,
+middle and south tiers, 21%, 7% and 12% fewer than the reference, because the
+enable nets of the registers were a large part of the nets that units send to
+themselves (642 tracks at the south tier before, 464 after), while the gated
+clocks add 76 tracks there. That is still 80, 268 and 318 tracks over the
+targets, and the layout leaves 10,323 gcell edges short. Scaled by the
+measured effect of the gates, the combination with the cache split would come
+to about 580, 850 to 940 and 800 to 900 tracks, over every target still.

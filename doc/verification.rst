@@ -421,10 +421,15 @@ matters as well.
   (``check_taps3``) with four-tap tables. It has not been synthesized since
   the first freeze (22,699 cells), and sign-off runs only the four-tap build.
 * The 46% outline does not route (pending row ``frc:goals:die_area_um2``).
-  Placement regions for the filter and the P3 and P4 registers were not
-  tried in the mixed arrangement, and the columns arrangement, which routed
-  with less overflow at 33% and 36% but missed setup at global route, was
-  not taken further (design review R19 and R20).
+  The census of its crossings and the prediction of each candidate are in the
+  specification (Floorplan). Of the candidates, only the clock trees, the
+  slew limit and the clock gates for the enable registers were laid out
+  (``route_46_trees``, ``route_46_area``). Placement regions for the filter
+  and the P3 and P4 registers, pin windows, the scan enable beside the root
+  gates and the columns arrangement were judged by prediction alone, and the
+  line-cache split was neither written nor laid out (design review R26 to
+  R38). The ``GATES`` netlist was taken only to global route, with its
+  equivalence proved, and not through the bench, scan or power checks.
 * The SRAMs have typical timing views only. Sign-off times the paths through
   them as estimates, and ``make sram_paths`` gives their margin with the SRAM
   delays taken 1.75 times (+2.02 ns at the worst read path of the 33% layout).

@@ -82,10 +82,12 @@ path into the test enables of the root gates fails at -1.281 ns after the
 repair, a path that neither sign-off mode times, since ``scan_en`` is constant
 in both. The 0.75 ns limit stays.
 
-The clock gates cut the short edges by a third and the tracks across the
-tiers by 5 to 20% (``scripts/congestion_regions.py``: middle tier met2 and
-met4 peaks 572 and 450 against 604 and 486, south tier 587 and 449 against
-643 and 505). They cost three times the tree cells (the gated branches need
+The clock gates cut the short edges by a third. The crossing census
+(``make crossing_census GATES=1``) finds 594, 959 and 999 tracks at the
+busiest cuts of the north, middle and south tiers, against 751, 1,034 and
+1,135 for the reference, since the enable nets went (nets within a unit at
+the south tier fell from 642 to 464 tracks) while the gated clocks added 76
+tracks there. They cost three times the tree cells (the gated branches need
 trees of their own), about 1,000 more hold buffers and 0.3 ns more clock
 insertion, and the worst endpoint is then a clock gate's enable, whose clock
 arrives about 1.6 ns before its registers'. The outline still misses by more
