@@ -75,7 +75,7 @@ Result
      - +0.135 ns
      - +0.079 ns
 
-The slew limit takes 46,000 um2 off placement's repair but routes worse: the
+The slew limit takes 46,000 um2 off placement's repair but routes worse. The
 buffers that it saves stood on long nets, and without them the placer
 spreads the same logic as before, so the crossings stay. The scan enable's
 path into the test enables of the root gates fails at -1.281 ns after the
