@@ -1268,8 +1268,7 @@ and 52 wires a lane and edge. The select steering to the far edges adds 25 to
 60 wires a tier. The split removes the read-register, select and cache
 classes of the previous field (271 tracks at the south tier, and up to 354 if
 the read registers' nets to the rest of the read unit go as well, 129 to 188
-at the middle tier).
-It touches neither the north tier nor the north strip.
+at the middle tier). It touches neither the north tier nor the north strip.
 
 .. list-table:: Predicted tracks at the busiest cut at 46%, against the targets
    :header-rows: 1
@@ -1340,10 +1339,9 @@ cache entries, loads port A with half the reads on top of 0.57 writes a
 cycle. At a slope of 3 pixels (24 pixels between block vectors) the four
 ports carry 0.98 to 1.14 beats a cycle each, and the port A half would need
 1.12 to 1.29 (estimates from the demand at one pixel per cycle), so the
-24-pixel stress field would overrun its 1.25 million
-cycles. No candidate therefore goes ahead as a change of the
-read path, the RTL of commit 394bb0e stays, and so does the mixed
-arrangement. The changes that cost no function were still laid out at 46%,
+24-pixel stress field would overrun its 1.25 million cycles. No candidate
+therefore goes ahead as a change of the read path, the RTL of commit 394bb0e
+stays, and so does the mixed arrangement. The changes that cost no function were still laid out at 46%,
 because their effect on placement can only be measured. They are the clock
 trees built for the bands (run record ``route_46_trees``), the slew limit of
 the Liberty and clock gates for the enable registers (``route_46_area``).
