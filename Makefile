@@ -55,7 +55,7 @@ endef
 
 .PHONY: all routed kit synth synth_ihp sta_ihp floorplan power_grid scan_swap global_place scan_stitch place timing \
         cts cts_repair global_route route eco final timing_models gds views sram_paths crossing_census picture routed_picture \
-        check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci signoff clean FORCE
+        check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci signoff clean power_census FORCE
 FORCE:
 
 all: timing picture check_floorplan equiv sta_ihp routed
@@ -225,6 +225,23 @@ $(REPORTS)/crossing_census.txt: $(FLOW_DIR)/9_global_route.odb scripts/crossing_
 		--guide-def $(FLOW_DIR)/8_cts_repair.def \
 		--stages $(FLOW_DIR)/4_global_place.def $(FLOW_DIR)/6_placed.def $(FLOW_DIR)/8_cts_repair.def > $@.new
 	mv $@.new $@
+
+# Power by group of a layout stage at full load and in blanking, with the workload's activity (the power check)
+# and placement parasitics, or those of the routed views for the stage "final"
+POWER_STAGE ?= final
+power_census: $(if $(filter final,$(POWER_STAGE)),$(FINAL)/frc.def,$(FLOW_DIR)/$(POWER_STAGE).odb) scripts/power_census.py
+	$(if $(filter final,$(POWER_STAGE)),, \
+		EXPORT_ODB=$(FLOW_DIR)/$(POWER_STAGE).odb EXPORT_DEF=$(FLOW_DIR)/$(POWER_STAGE).def \
+		EXPORT_NETLIST=$(FLOW_DIR)/$(POWER_STAGE).v $(call layout_step,flow/export_def.tcl,$(REPORTS)/export_$(POWER_STAGE).log))
+	$(MAKE) check_power CHECKS=$(REPORTS)/power_$(POWER_STAGE) \
+		$(if $(filter final,$(POWER_STAGE)),CHECK_NETLIST=$(FINAL)/frc.v CHECK_DB=$(FINAL)/frc.odb \
+			CHECK_POWER_SPEF=$(FINAL)/frc_tt_025C_1v80.spef,CHECK_NETLIST=$(FLOW_DIR)/$(POWER_STAGE).v \
+			CHECK_DB=$(FLOW_DIR)/$(POWER_STAGE).odb) | tee $(REPORTS)/power_$(POWER_STAGE).txt
+	python3 scripts/power_census.py --netlist $(REPORTS)/power_$(POWER_STAGE)/power/layout_$(if $(filter final,$(POWER_STAGE)),frc,$(POWER_STAGE)).v \
+		--db $(REPORTS)/power_$(POWER_STAGE)/power/layout_$(if $(filter final,$(POWER_STAGE)),frc,$(POWER_STAGE)).odb \
+		$(if $(filter final,$(POWER_STAGE)),--spef $(REPORTS)/power_$(POWER_STAGE)/power/layout_frc_tt_025C_1v80.spef) \
+		--saif $(REPORTS)/power_$(POWER_STAGE)/power/active/pins.saif --idle-saif $(REPORTS)/power_$(POWER_STAGE)/power/idle/pins.saif \
+		--out $(REPORTS)/power_$(POWER_STAGE)/census | tee $(REPORTS)/power_census_$(POWER_STAGE).txt
 
 sram_paths: $(REPORTS)/sram_paths.txt
 $(REPORTS)/sram_paths.txt: $(FINAL)/frc.def scripts/sram_paths.tcl
