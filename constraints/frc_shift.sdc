@@ -9,8 +9,8 @@ create_clock -name ctl_clk -period 40.0 [get_ports ctl_clk]
 set_clock_latency -source 0.3 [get_clocks ctl_clk]
 
 # Test controls
-# Shift holds scan enable high for the whole pattern load.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed as an input of the shift clocks (below), since it switches between the load
+# and the capture cycle and must reach every scan flop's select and every clock gate's test enable in time.
 # Test mode opens the clock gates and hands the resets to the pins for the whole test.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets inactive while it shifts.

@@ -285,8 +285,11 @@ Scan uses mux-D flops in eight chains of the routed layout:
      - ``clk``
      - 1,079 to 1,080 each, 7,559 in all
 
-In shift both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are high,
-every clock gate passes its clock and the reset synchronizers are bypassed.
+In shift both clocks run at 40 ns, ``test_mode`` is high, every clock gate
+passes its clock and the reset synchronizers are bypassed. ``scan_en`` is high
+while a pattern shifts and low for the capture edge. The shift mode times it
+as an input of each clock with half of the 40 ns cycle, as every other port,
+so the tester may change it up to 20 ns after a shift edge.
 In functional use ``scan_en`` and ``test_mode`` are held low. ``make
 check_scan`` shifts a pattern through every chain of the routed netlist.
 
