@@ -346,11 +346,11 @@ spef_option = $(if $(1),--spef $(1))
 
 .PHONY: checks check_faults check_xstates check_xstates_fault check_streams check_streams_fault check_scan \
         check_scan_fault check_power check_power_fault check_port_clocks check_port_clocks_fault check_field \
-        check_field_fault check_taps3 check_taps3_fault check_views check_views_fault
+        check_field_fault check_taps3 check_taps3_fault check_views check_views_fault check_resets check_resets_fault
 
-checks: check_xstates check_streams check_scan check_power check_port_clocks check_field check_taps3
-check_faults: check_xstates_fault check_streams_fault check_scan_fault check_power_fault check_port_clocks_fault \
-              check_field_fault check_taps3_fault check_views_fault
+checks: check_xstates check_streams check_resets check_scan check_power check_port_clocks check_field check_taps3
+check_faults: check_xstates_fault check_streams_fault check_resets_fault check_scan_fault check_power_fault \
+              check_port_clocks_fault check_field_fault check_taps3_fault check_views_fault
 
 # Four-state reset check on the RTL
 
@@ -380,6 +380,24 @@ check_streams_fault: $(IHP_DIR)/frc.v
 	fi
 	grep -q "^FAIL  beat [0-9]* differs" $(CHECKS)/streams_fault.txt
 	echo "the stream comparison refused the inverted output bit, as it must"
+
+# The testbench's reset runs on the sky130 netlist
+
+check_resets:
+	python3 scripts/check_resets.py --netlist $(CHECK_NETLIST) --bench $(CHECK_BENCH) --out $(CHECKS)/resets
+
+# The fault moves the reset of bit 5 of the programmed width from the control reset to the core reset. The bit
+# is 1 in both reset cases and 0 by default, and no other run asserts one reset without the other.
+check_resets_fault:
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_resets.py --netlist $(CHECK_NETLIST) --bench $(CHECK_BENCH) --out $(CHECKS)/resets_fault \
+		--core-reset-register 'u_regs.cfg_width[5]' | tee $(CHECKS)/resets_fault.txt; then \
+		echo "the reset check passed a configuration register on the core reset"; exit 1; \
+	fi
+	grep -q "^FAIL  core_reset: BENCH FAIL core_reset: output beat " $(CHECKS)/resets_fault.txt
+	grep -q "^FAIL  ctl_reset: BENCH FAIL ctl_reset: FIELD_SIZE reads 021c07a0 after a control reset" \
+		$(CHECKS)/resets_fault.txt
+	echo "the reset check refused the configuration register on the core reset, as it must"
 
 # Scan shift through every chain of the stitched netlist
 

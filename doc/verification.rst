@@ -10,7 +10,9 @@ it checks one kit at a time, and its fields are far smaller than the 1080i
 field the block is built for. No other check measures the idle power that the clock
 gates are there to save, and the scan chains are stitched and counted but
 never shifted. The checks below cover these, and the skew at the port
-registers against the port budgets. Each one is a make target, and each has a
+registers against the port budgets. One more runs the bench's reset runs on
+any sky130 netlist, since sign-off runs them only on the netlists that it
+builds itself. Each one is a make target, and each has a
 twin target that plants a fault in a generated copy of its input and passes
 only when the check refuses it.
 
@@ -37,6 +39,13 @@ Checks
      - Both runs pass and their output streams are bit-identical, beat for
        beat
      - ``m_out_tdata[5]`` inverted in the sky130 netlist
+   * - ``check_resets``
+     - The runs ``core_reset``, ``ctl_reset`` and ``table_reload`` on a
+       sky130 netlist, gate level with the kit's cell and SRAM models, from
+       an all-X start
+     - Every run ends in ``BENCH PASS`` with exit code 0 within 600 s
+     - the asynchronous reset of ``cfg_width[5]`` moved from the control
+       reset to the core reset
    * - ``check_scan``
      - A shift of random bits through all eight chains of the stitched
        netlist, both clocks at 40 ns, ``scan_en`` and ``test_mode`` high
@@ -70,8 +79,9 @@ Checks
        three-tap
 
 The fault target of each check carries its name with ``_fault`` added, such
-as ``check_scan_fault``. ``make checks`` runs all seven checks and
-``make check_faults`` all seven fault targets.
+as ``check_scan_fault``. ``make checks`` runs the eight checks of the table,
+and ``make check_faults`` runs their fault targets and that of the view
+check (``check_views_fault``).
 Each check works in its own folder under ``build/checks`` and writes its
 logs there. A check that cannot run (a missing netlist, a bench that prints
 no verdict or none of the lines a check reads) fails.
@@ -90,7 +100,7 @@ same targets serve the placed layout now and the routed one later.
      - used by
    * - ``CHECK_NETLIST``
      - the placed netlist, ``build/flow/6_placed.v``
-     - streams, scan, power
+     - streams, resets, scan, power
    * - ``CHECK_DB``
      - the database of that netlist, ``build/flow/6_placed.odb``
      - power
@@ -108,7 +118,7 @@ same targets serve the placed layout now and the routed one later.
      - scan
    * - ``CHECK_BENCH``
      - the testbench's own file list
-     - streams, power
+     - streams, resets, power
 
 For the routed layout, for example::
 
@@ -162,6 +172,35 @@ must run from 0 without a gap, both runs must end in ``BENCH PASS``, and the
 number of beats must agree. The sky130 run uses the cell models with
 ``FUNCTIONAL`` and an empty ``UNIT_DELAY``, the IHP run the kit's cell models,
 and both use the kits' SRAM models, with specify blocks off.
+
+Reset runs
+----------
+
+Two runs of the bench assert a reset while the block is busy, and a third
+changes the coefficient table between fields. ``core_reset`` resets the core
+alone seven times in 21 fields, and checks that the streams meet again and
+that the geometry and the coefficient table survive. ``ctl_reset`` resets
+the control domain in a coefficient write burst and around the
+configuration copy of each field. ``table_reload`` loads a second table
+while a field waits for it. Sign-off's ``gatesim`` runs them on its own
+synthesized and final netlists from random two-state starts. This check
+runs them in the four-state simulator on whatever netlist it is given, such
+as the placed netlist of the ``GATES=1`` variant. There, 411 inferred clock
+gates take the place of the enable multiplexers of 5,847 register bits,
+among them 22 of the 27 configuration bits.
+
+The netlist and models are those of the stream comparison, and the three
+runs go one after the other. A run passes when it prints ``BENCH PASS`` and
+exits with 0. It fails when it does not start, prints no verdict or takes
+more than 600 s (``--limit``), and an overrunning run is stopped.
+
+The fault target moves the asynchronous reset of bit 5 of the programmed
+width (``u_regs.cfg_width[5]``) from the control reset to the core reset in
+a copy of the netlist. The bit is 1 in the reset cases (96 pixels) and 0 by
+default (1920). ``core_reset`` then loses the width at its first core reset
+and ``ctl_reset`` keeps it through the control reset, so both fail. The
+other nine runs assert the two resets only together, and all of them pass
+on the copy of the routed 33% netlist.
 
 Scan shift
 ----------
@@ -357,8 +396,38 @@ branches. The tree builder bounds the skew over all sinks, not over this
 subset, so the ECO stage of the layout balances them (run record
 ``eco_port_clocks``).
 
+The reset runs came after that sign-off run. They were run with ``make
+check_resets`` on the routed 33% netlist
+(``CHECK_NETLIST=build/flow/utilization_0.33/final/frc.v``) and on the placed
+netlist of the ``GATES=1`` layout at 33% (``GATES=1 UTILIZATION=0.33
+CHECK_NETLIST=build/flow/utilization_0.33/gates/6_placed.v``), twice each.
+All twelve runs pass, and both netlists take the same number of cycles in
+each run. The times give both repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - routed 33% netlist
+     - ``GATES=1`` placed netlist
+   * - ``core_reset``
+     - 89,587
+     - passes, 4.3 and 8.8 s
+     - passes, 6.3 and 8.5 s
+   * - ``ctl_reset``
+     - 64,277
+     - passes, 3.6 and 6.1 s
+     - passes, 4.3 and 6.5 s
+   * - ``table_reload``
+     - 29,347
+     - passes, 2.2 and 3.4 s
+     - passes, 2.4 and 3.1 s
+
 Every fault target was run on the routed 33% layout of commit a11e6eb, with
 the variables of ``make signoff``, and each check refused its fault.
+``check_resets_fault`` came later and was run on the routed 33% netlist
+(``CHECK_NETLIST=build/flow/utilization_0.33/final/frc.v``).
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +438,10 @@ the variables of ``make signoff``, and each check refused its fault.
      - ``s_axil_bvalid`` unknown at all 99 checked ``ctl_clk`` edges
    * - ``check_streams_fault``
      - beat 0 differs (luma 680 against 648), and the sky130 run fails
+   * - ``check_resets_fault``
+     - ``core_reset`` stops at beat 3,968 (field 1, luma 698 against 776),
+       and ``ctl_reset`` reads FIELD_SIZE as ``021c07a0`` after the control
+       reset, against the default ``021c0780``
    * - ``check_scan_fault``
      - chain 6 wrong in 559 of 1,144 bits, from the first compared bit
    * - ``check_power_fault``
@@ -429,7 +502,9 @@ matters as well.
   gates and the columns arrangement were judged by prediction alone, and the
   line-cache split was neither written nor laid out (design review R26 to
   R38). The ``GATES`` netlist was taken only to global route, with its
-  equivalence proved, and not through the bench, scan or power checks.
+  equivalence proved. Its placed netlist at 33% passes the three reset runs
+  (``check_resets``), and it has not been through the other nine bench runs
+  or the scan and power checks.
 * The SRAMs have typical timing views only. Sign-off times the paths through
   them as estimates, and ``make sram_paths`` gives their margin with the SRAM
   delays taken 1.75 times (+2.02 ns at the worst read path of the 33% layout).

@@ -41,6 +41,7 @@ check taps3_fault make check_taps3_fault
 check scan make check_scan
 check scan_fault make check_scan_fault
 check streams make check_streams
+check resets make check_resets
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

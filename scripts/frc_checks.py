@@ -4,6 +4,7 @@ import json
 import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 import time
@@ -44,14 +45,31 @@ def simulator(files, tops, seed=1, options=(), plusargs=()):
     return tool_command("SIM_RUN", options=list(options), files=files, tops=top_words, seed=seed) + list(plusargs)
 
 
-def run(command, log, cwd=ROOT):
-    """Run a command into a log; returns its exit code, its text and the seconds it took."""
+def run(command, log, cwd=ROOT, limit=None):
+    """Run a command into a log; returns its exit code, its text and the seconds it took.
+
+    With a limit in seconds, a run that takes longer is stopped and its exit
+    code is None. It then runs in a process group of its own, so that the
+    simulation that the command starts is stopped with it.
+    """
     started = time.time()
     with open(log, "w") as handle:
         handle.write("# " + " ".join(shlex.quote(str(word)) for word in command) + "\n")
         handle.flush()
-        done = subprocess.run([str(word) for word in command], cwd=cwd, stdout=handle, stderr=subprocess.STDOUT)
-    return done.returncode, Path(log).read_text(errors="replace"), time.time() - started
+        words = [str(word) for word in command]
+        if limit is None:
+            status = subprocess.run(words, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT).returncode
+        else:
+            process = subprocess.Popen(words, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+            try:
+                status = process.wait(timeout=limit)
+            except subprocess.TimeoutExpired:
+                status = None
+            finally:
+                if process.poll() is None:
+                    os.killpg(process.pid, signal.SIGKILL)
+                    process.wait()
+    return status, Path(log).read_text(errors="replace"), time.time() - started
 
 
 def design_files(design=ROOT / "designs" / "frc.json"):
