@@ -153,13 +153,14 @@ check_placement -report_file_name $reports/placement_faults.txt
 # Small holes in one net's metal
 # The router's check does not count the minimum area of a hole. Sign-off's deck found a met3 ring of one net
 # round a hole of 0.13 um2 at 33% (m3.7 asks for 0.2 um2), so each such hole is filled with metal of that net.
-# Each layout variant lists its holes: the net, the layer and the hole grown by 0.05 um into the ring.
+# Each layout variant lists its holes: the net, the layer and the hole grown by 0.05 um into the ring. A variant
+# is named by its utilization, plan, strap pitch and netlist, since net names differ between netlists.
 set hole_fills {
-    {0.33 {} {}} {
+    {0.33 {} {} {}} {
         _13186_ met3 1683.20 599.45 1683.73 599.855
     }
 }
-set variant [lmap key {FLOW_UTILIZATION FLOW_PLAN FLOW_MET4_PITCH} {
+set variant [lmap key {FLOW_UTILIZATION FLOW_PLAN FLOW_MET4_PITCH FLOW_SYNTH_GATES} {
     expr {[info exists ::env($key)] ? $::env($key) : ""}
 }]
 set block [ord::get_db_block]

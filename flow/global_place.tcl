@@ -35,7 +35,22 @@ if {[dict exists $plan_seeds $plan_name]} {
     }
 }
 
-global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+# Density
+# The outline and the target density of 0.62 were set for the frozen netlist's cell area. A netlist with less
+# area (the clock-gated one) keeps its nets, so at the same density its logic packs more wires into each bin, and
+# its global route overflowed where the read logic of the window caches gathers. The density is scaled by the
+# area ratio, which leaves 0.62 for the frozen netlist.
+set frozen_cell_area 426514.06
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match *tapvpwrvgnd* [$master getName]]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+}
+set density [format %.2f [expr {0.62 * min(1.0, $cell_area / $frozen_cell_area)}]]
+puts [format "cell area %.1f um2, placement density %s" $cell_area $density]
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 foreach inst $seeded {
     $inst setPlacementStatus PLACED
 }
