@@ -10,9 +10,11 @@ include tools/tools.mk
 BUILD := build
 STAMPS := $(BUILD)/stamps
 KIT_VIEWS := $(BUILD)/kit/sky130
-# GATES=1 synthesizes with clock gates in place of the registers' enable multiplexers, a variant whose netlist
-# and layout get folders of their own. The outline stays that of the frozen netlist.
-GATES ?=
+# RELEASE picks the hand-off. Release 1.0 (the default) keeps the registers' enable multiplexers, and RELEASE=1.2
+# synthesizes with clock gates in their place. The gated netlist and its layouts get folders of their own, and
+# GATES=1 or GATES= picks either netlist for any target. The outline stays that of the frozen netlist.
+RELEASE ?= 1.0
+GATES ?= $(if $(filter 1.0,$(RELEASE)),,1)
 SYNTH_VARIANT := $(if $(GATES),_gates)
 SYNTH_DIR := $(BUILD)/synth/sky130$(SYNTH_VARIANT)
 IHP_DIR := $(BUILD)/synth/ihp$(SYNTH_VARIANT)
@@ -484,7 +486,7 @@ check_taps3_fault:
 # Hand-off views against the layout they came from: the abstract's pins and obstructions against the DEF, the
 # Liberty arcs of a few ports of each interface against the routed timing at each corner, and the merged GDS's
 # SRAMs and outline. CHECK_VIEWS is the folder of the views, those of the routed utilization unless set.
-CHECK_VIEWS ?= $(BUILD)/flow/utilization_$(ROUTED_UTILIZATION)/final
+CHECK_VIEWS ?= $(BUILD)/flow/utilization_$(ROUTED_UTILIZATION)$(if $(GATES),/gates)/final
 
 check_views: scripts/check_views.py scripts/view_timing.tcl
 	python3 scripts/check_views.py --views $(CHECK_VIEWS) --kit $(KIT_VIEWS) --out $(CHECKS)/views
@@ -508,11 +510,13 @@ check_views_fault: scripts/check_views.py scripts/view_timing.tcl scripts/damage
 # Sign-off from the committed files: the routed hand-off layout, the sign-off command on both kits, and the
 # project's own checks on the routed netlist and its parasitics
 
-ROUTED_FINAL = $(BUILD)/flow/utilization_$(ROUTED_UTILIZATION)/final
+ROUTED_LAYOUT = utilization_$(ROUTED_UTILIZATION)$(if $(GATES),/gates)
+ROUTED_FINAL = $(BUILD)/flow/$(ROUTED_LAYOUT)/final
+SIGNOFF_FILES = -D netlist=sky130$(SYNTH_VARIANT) -D layout=$(ROUTED_LAYOUT)
 
 signoff: routed sta_ihp
-	signoff run signoff/frc.toml
-	signoff run signoff/frc_ihp.toml --early $(IHP_DIR)/frc.v --out $(BUILD)/signoff/frc_ihp.early
+	signoff run signoff/frc.toml $(SIGNOFF_FILES)
+	signoff run signoff/frc_ihp.toml -D netlist=ihp$(SYNTH_VARIANT) --early $(IHP_DIR)/frc.v --out $(BUILD)/signoff/frc_ihp.early
 	$(MAKE) -k UTILIZATION=$(ROUTED_UTILIZATION) checks \
 		CHECK_NETLIST=$(ROUTED_FINAL)/frc.v CHECK_DB=$(ROUTED_FINAL)/frc.odb \
 		CHECK_POWER_SPEF=$(ROUTED_FINAL)/frc_tt_025C_1v80.spef \

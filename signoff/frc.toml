@@ -7,15 +7,17 @@ design = "designs/frc.json"
 # reset-state synchronizers between the domains (u_sync_ctl_alive, u_sync_core_alive) are timed paths too.
 related_clocks = [["clk", "ctl_clk"]]
 
-# The routed views of the default 'make', at the utilization that routes (ROUTED_UTILIZATION in the Makefile;
-# -D utilization=0.30 reads another variant). Sign-off writes its own final netlist and extracts its own parasitics.
+# The routed views of the default 'make', at the utilization that routes (ROUTED_UTILIZATION in the Makefile).
+# The gated netlist's layout is read with -D netlist=sky130_gates -D layout=utilization_0.33/gates, as
+# 'make signoff RELEASE=1.2' does. Sign-off writes its own final netlist and extracts its own parasitics.
 [vars]
-utilization = "0.33"
+netlist = "sky130"
+layout = "utilization_0.33"
 
 [files]
-synth = "build/synth/sky130/frc.v"
-def = "build/flow/utilization_$utilization/final/frc.def"
-gds = "build/flow/utilization_$utilization/final/frc.gds"
+synth = "build/synth/$netlist/frc.v"
+def = "build/flow/$layout/final/frc.def"
+gds = "build/flow/$layout/final/frc.gds"
 
 [[mode]]
 name = "func"

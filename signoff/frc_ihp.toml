@@ -6,8 +6,13 @@ design = "designs/frc_ihp.json"
 # Clocks of one source: ctl_clk is divided from clk's source outside the block and timed with it.
 related_clocks = [["clk", "ctl_clk"]]
 
+# The IHP netlist of the default 'make'; -D netlist=ihp_gates reads the one synthesized with clock gates on the
+# register enables, as the sky130 one of RELEASE=1.2.
+[vars]
+netlist = "ihp"
+
 [files]
-synth = "build/synth/ihp/frc.v"
+synth = "build/synth/$netlist/frc.v"
 
 [[mode]]
 name = "func"
