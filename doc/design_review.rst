@@ -10,7 +10,9 @@ plan after the first routed layout. R15 to R25 come from a review of the
 floorplan derivation (Pileus-FRC specification, Floorplan) that worked from
 the requirements and that derivation alone. R26 to R38 come from a review of
 the derivation for the area recovery at the 46% outline (Floorplan, from
-Crossing census at 46% on), done in the same way. Bench runs are those of the top-level
+Crossing census at 46% on), done in the same way. R39 to R52 come from a
+review of the derivation for the power recovery (Power at full load), done in
+the same way. Bench runs are those of the top-level
 testbench. The status of each covering test is given in the README's results
 table.
 
@@ -372,6 +374,120 @@ table.
      - The Throughput subsection states that about 10,000 cycles overlap other
        work, and that where they fall was not measured.
      - ``make check_field`` (hd1080i).
+   * - R39
+     - In shift, a register behind a gate that synthesis inserted holds while
+       its neighbours shift if the gate's test enable is left undriven, and
+       every chain loses bits (4,728 of 7,692 scan flops).
+     - must-fix
+     - The section names the inserted cell of each kit and says that the scan
+       step wires every test enable to ``scan_en``, so gates follow their
+       enables in capture.
+     - ``make check_scan`` on the gated netlist (placed in CI, routed in
+       ``make signoff``).
+   * - R40
+     - Gating every enable puts gates on the port capture registers, which the
+       Idle section kept on the ungated clock. Their enable paths from the
+       ports lose the gate's clock lead (7.333 ns falls to about 6.3 to 6.9 ns),
+       and the port-register spread may grow.
+     - medium
+     - The Idle and power sections say that these registers stay off the root
+       gates and that synthesis gates those with enables. Port budgets and the
+       spread are timed with the gates in place.
+     - Sign-off (port budgets, clocks), ``make check_port_clocks`` on the
+       routed netlist of release 1.2.
+   * - R41
+     - The enable paths' loss is named but budgeted nowhere. Inside ``clk`` an
+       enable keeps about 11.88 ns less the gate's setup, against 12.93 ns at a
+       multiplexer register, 11.28 ns from ``ctl_clk``.
+     - medium
+     - The power section gives the loss and the budget left. Sign-off times
+       each gate's enable as a gating check with its own clock arrival.
+     - Sign-off slack (gating) of release 1.2.
+   * - R42
+     - The reset bound cited from Resets was not there, and the port rule of
+       Budgets seemed to give the reset ports an input delay already.
+     - medium
+     - Resets gives the maximum delay from each reset port (6.667 and 13.333 ns)
+       and says that it is the port rule for these ports. The power section
+       says that only synthesis reads the input delay.
+     - Sign-off (constrained, exceptions).
+   * - R43
+     - With half a ``ctl_clk`` cycle of input delay, paths from ``ctl_rst_n``
+       into ``clk``-domain enables have no budget in synthesis.
+     - medium
+     - Synthesis leaves those enables with multiplexers (in the 93 bits it
+       reports as late), which the section says. Sign-off times the paths by
+       the 13.333 ns bound, and the IHP reference is timed with the shared
+       constraints.
+     - Sign-off slack, ``make sta_ihp``.
+   * - R44
+     - A reset during a table write could write another row if the issue
+       register held the address together with the strobe.
+     - medium
+     - The section says that the address, data and write flag are control
+       registers without reset, loaded only when a transfer is handed over, and
+       that only the strobe and request flags have resets.
+     - Bench runs ``core_reset`` and ``ctl_reset`` (RTL in sign-off, the gated
+       netlist in ``make check_resets``).
+   * - R45
+     - About 411 gates for 520 enables, while the saving counted all 4,728
+       enable registers.
+     - medium
+     - The section says how synthesis forms the gates (sets split above 16
+       bits, small and late sets left) and that 158 enable flops remain, so
+       the register term is about 3% high.
+     - Power census of release 1.2.
+   * - R46
+     - The quiet-leaves term counts the leaf buffers as quiet, but they keep
+       driving the gates' clock pins.
+     - low
+     - The term is given as an upper bound.
+     - Power census of release 1.2.
+   * - R47
+     - Census sums did not close: the groups came to 71.80 mW, the hold classes
+       to 1,408 of 1,613, and 681 repair buffers had no source.
+     - low
+     - Corrected (the rest of the logic is 0.58 mW, the hold classes and the
+       repair sources are given in full), and the area change is named as the
+       synthesis figure with the gates.
+     - None.
+   * - R48
+     - The census layout was named by a commit that elsewhere names the 46%
+       reference.
+     - low
+     - The census names the routed 33% layout, its run record and the hand-off
+       commit.
+     - None.
+   * - R49
+     - Hold at ff through the inserted gates was not quantified, on scan paths
+       in particular.
+     - low
+     - The hold buffers of release 1.2 are counted by path in its census and
+       the run record. Stitching by leaf is not taken up.
+     - Power census and sign-off hold of release 1.2.
+   * - R50
+     - The idle requirement was checked only implicitly, the blanking window
+       was not given, and the opening claim had no ground in the requirements.
+     - low
+     - The section gives both windows, the idle share of each release and the
+       requirement that it follows. Idle through a dropped field is taken as
+       blanking.
+     - ``make check_power`` on release 1.2.
+   * - R51
+     - The inserted gates sit outside the clock-gate wrapper, and the kits'
+       treatment was not stated.
+     - low
+     - The section and the integration notes name the inserted cell of each
+       kit, and the remap table lists them. The IHP reference of release 1.2 is
+       synthesized with them.
+     - ``make sta_ihp`` and ``make check_streams`` on the netlists that ship.
+   * - R52
+     - The slew limit is kept for every net, but the 1.2 ns trial at 46% was
+       laid out without a power figure.
+     - low
+     - The section says that the trial set its limit in the layout steps on
+       every net, the SRAM pins included, and that its power was not measured.
+     - None.
 
 Two smaller corrections were made without a number. The core at 46% was
 3.54 mm² (2.38 x 1.49 mm) for the first synthesis (3.50 mm² for the frozen

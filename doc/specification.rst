@@ -796,6 +796,13 @@ Each domain's reset state reaches the other through a two-flop synchronizer,
 and a domain takes requests or configuration from the other only while that
 flag says the other side is out of reset.
 
+The release meets a clock only at the synchronizers, so the constraints check
+no hold from the reset ports. They bound every path from a reset port by a
+maximum delay from the pin, without clock latency, of half its clock's cycle
+(6.667 ns from ``rst_n``, 13.333 ns from ``ctl_rst_n``). That bound is the half
+cycle that Budgets and margins gives the reset ports, and it covers the paths
+through the registers' clear-to-output arcs as well.
+
 Idle and clock gating
 ---------------------
 
@@ -805,14 +812,289 @@ intake (vector and window intakes), front end (blend and addressing), back end
 (queue reads, interpolation, coefficients, filter) and output. The sequencer
 closes a group's gate when the group has no work, a few cycles after its last
 activity. The sequencer, the gate enables and each port's ready and capture
-registers stay on the ungated clock. A ready is low while its group is gated,
+registers stay off the root gates. A ready is low while its group is gated,
 and a valid on any input or a pending coefficient access opens the gates.
-Below the root gates the registers keep their enables as multiplexers: the
-synthesis of release 1.0 gates only 119 bits behind nine inferred gates, and
-4,728 registers are enable flops. The root gates hold 7,047 flops and the
-inferred gates alone 67 more, 92.5% in all (idle power check of release
-1.0). The control domain has its own gate,
-opened by AXI4-Lite activity.
+The control domain has its own gate, opened by AXI4-Lite activity.
+
+Below the root gates the registers of release 1.0 keep their enables as
+multiplexers. Its synthesis gates only 119 bits behind nine inferred gates,
+and 4,728 registers are enable flops. The root gates hold 7,047 flops and the
+inferred gates alone 67 more, 92.5% in all (idle power check of release 1.0).
+The ``GATES`` variant has synthesis put a gate on each register enable instead
+(Power at full load).
+
+Power at full load
+------------------
+
+The cards sit many to a fanless frame, and the requirements cap idle power at
+15% of full load, so the full-load figure sets both the heat and the idle
+budget. We take full load as the workload's active window (148,107 to
+610,157 ns of the workload run) and blanking as its idle window (610,837 to
+650,173 ns), and measure both as the power check does: gate-level simulation
+of the routed netlist, its activity annotated on every pin, and the timer's
+power report with the tt_025C_1v80 parasitics. The SRAMs draw about 37.8 mW at
+full load by their Liberty views, which nothing below changes, so the figures
+are for the standard cells alone. Release 1.0 draws 71.94 mW at full load and
+4.33 mW in blanking (6.0%). Idle through a dropped field is not measured
+apart, since the block is then in the same state as in blanking.
+
+Census of release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power_census`` splits the standard-cell power of a layout by group. It
+runs the power check, reads the power of every instance, and runs the power
+report a second time with every pin off the clock network held still, which
+gives what the clock edges alone cost. Logic is charged to the unit of the
+nearest register or SRAM that it feeds. For the routed 33% layout of release
+1.0 (layout of commit a11e6eb, run record ``route_33``, hand-off commit
+e55dedb) it gives:
+
+.. list-table:: Standard-cell power of release 1.0 at full load
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+     - of which the clock alone
+   * - clock tree cells
+     - 1,009
+     - 19.39
+     - 19.39
+   * - root and inferred clock gates
+     - 14
+     - 0.06
+     - 0.06
+   * - registers with an enable multiplexer
+     - 4,728
+     - 19.80
+     - 17.39
+   * - other registers without reset
+     - 2,453
+     - 8.99
+     - 7.47
+   * - registers with reset
+     - 511
+     - 1.87
+     - 1.74
+   * - repair buffers
+     - 13,091
+     - 13.42
+     -
+   * - logic, by unit: filter, window reads, horizontal interpolation, blend, the rest
+     - 22,839
+     - 3.12, 3.08, 0.55, 0.34, 0.58
+     -
+   * - logic rebuilt by timing repair
+     - 1,158
+     - 0.34
+     -
+   * - hold buffers
+     - 1,613
+     - 0.23
+     -
+   * - port buffers and antenna cells
+     - 610
+     - 0.18
+     -
+   * - standard cells
+     -
+     - 71.94
+     - 46.05
+
+So 64% of the standard-cell power goes to clock edges: 19.4 mW in the trees,
+of which 9.1 mW in the 559 leaf buffers with their nets, and 26.6 mW in the
+registers' own clock pins. A register with an enable multiplexer
+(``sedfxtp``) costs 3.68 uW at 75 MHz for its clock alone, one without
+(``sdfxtp``) 3.05 uW. Data switching is small by comparison, and most of the
+logic's share is in the repair buffers that carry its long nets.
+
+The SRAM models drive unknown read data between reads, and the power check
+counts no toggle to or from an unknown value. The read-data nets and the logic
+right behind them are therefore undercounted, in every release alike.
+
+Enable duty
+~~~~~~~~~~~
+
+The census also gives how often each enable is high, as the share of the
+bits' cycles:
+
+.. list-table:: Enables of the registers with a multiplexer, release 1.0
+   :header-rows: 1
+
+   * - unit
+     - enables
+     - bits
+     - full load
+     - blanking
+   * - window reads
+     - 304
+     - 2,712
+     - 28.9%
+     - 2.4%
+   * - addressing
+     - 74
+     - 722
+     - 97.7%
+     - 100.0%
+   * - blend
+     - 56
+     - 529
+     - 72.1%
+     - 0.0%
+   * - window intakes (current, previous)
+     - 50
+     - 446
+     - 30.5%, 36.3%
+     - 0.0%
+   * - coefficients
+     - 15
+     - 128
+     - 73.1%
+     - 0.0%
+   * - registers, sequencer, vector intake, output
+     - 21
+     - 191
+     - 0 to 97.5%
+     - 0.0%
+
+The line caches and tags of the window reads are the bulk. Each cache line
+has its own enable, high in 11% to 13% of cycles, and the 35 to 42 enables of
+one cache add up to four or five high at a time. Their registers clock in
+every cycle in which their root gate is open, so they spend most of their
+clock power in cycles that change nothing. The root gates do not help at full
+load, since every group has work in every line.
+
+Hold and repair buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The census counts each hold buffer by the start and end of the chain of
+buffers it sits in. Of the 1,613, 572 lie on paths into a scan input alone,
+133 on paths that reach scan inputs and register data, 819 on data paths
+between registers and logic, 53 on paths from input ports and 36 in front of
+SRAM inputs. None lies on the SRAMs' read data. Hold buffers draw 0.23 mW in
+all, so removing the 572 that serve scan alone (by stitching the chains by tree
+leaf after the trees are built) would save under 0.1 mW and about 3,700 um2.
+It is no power measure, and the stitching stays as it is.
+
+The repair buffers draw 13.4 mW. Of the 13,091, the placer's timing-driven
+buffering adds 11,510, the later setup repairs 440 and the electrical repairs
+1,141. They carry the long nets of the 2.5 mm die to the 0.75 ns slew limit of
+the constraints, 8.3 mW of them behind logic and 5.1 mW behind registers. A
+power recovery by downsizing on paths with slack (the repair's own mode for
+it, tried on the tree-repair database of release 1.0) changed 1,271 um2 and
+0.1 mW, because slew, not timing, sets these buffers.
+
+The slew limit stays at 0.75 ns on every net. The SDC can hold a pin to a
+limit only through the design, a clock or a port, not through a macro pin, and
+sign-off holds the SRAM address and mask pins, whose own Liberty limit no cell
+meets, to the SDC's design-wide limit. A looser design-wide limit would
+therefore loosen those pins too. The 1.2 ns trial at 46% set its limit in the
+layout steps alone, on every net including those pins, and its power was not
+measured.
+
+Candidates
+~~~~~~~~~~
+
+Each candidate is predicted from the census before it is laid out. For clock
+gates, each enable register loses its clock cost (3.68 uW) and gains that of a
+register without multiplexer clocked at its enable's duty (3.05 uW times the
+duty). The leaf nets below a closed gate stay quiet, which is an upper bound
+of 3.1 mW, since the leaf buffers that drive the gates keep switching. The
+gates' own clock pins cost about 2.1 uW each, from the nine inferred gates of
+release 1.0.
+
+.. list-table:: Predicted change of full-load standard-cell power against 71.94 mW
+   :header-rows: 1
+
+   * - candidate
+     - predicted change
+     - cost
+   * - clock gates from synthesis on the enables (the ``GATES`` variant)
+     - registers -10.7 mW, quiet leaves at most -3.1 mW, gates +0.9 mW, tree growth 0 to +5 mW:
+       -12.9 to -7.9 mW
+     - about 411 gates; cell area -49,372 um2 with the gates; more tree cells and hold buffers; enable
+       paths lose the 0.4 to 1.0 ns by which a gate's clock comes ahead of its registers'
+   * - a few tens of gates through the RTL's clock-gate wrapper, one for each register array
+     - under -1 mW
+     - RTL change; the registers keep their multiplexers
+   * - clock trees designed for the floorplan (trunk from the pin, root gates nearer their registers, strong cells)
+     - -1 to -3 mW on the 10.3 mW above the leaves
+     - hand-placed trunk; risk to the port-register spread
+   * - power recovery by downsizing
+     - about -0.1 mW (trial)
+     - none
+   * - hold buffers on scan paths removed by restitching
+     - under -0.1 mW
+     - restitch after the trees
+
+An array-level gate is open whenever any of its lines is written. For the
+caches, whose line enables add up to four or five per cycle, that is nearly
+always, so the wrapper saves little unless each line gets its own gate, and
+that is what synthesis does with every enable. The clock gates from synthesis
+are therefore the candidate, with the trees as the second.
+
+Synthesis gates an enable when its set has enough bits and its enable is timed
+early enough. It splits sets above 16 bits, so the 520 enable nets of release
+1.0 give 411 gates on 5,847 bits, more than the 4,728 enable registers because
+it also gates registers whose hold path release 1.0 had built in logic. Of the
+enable registers, 158 keep their multiplexers, for small sets and for enables
+that synthesis takes as late (next subsection). The register term above
+charged all 4,728, so it is about 3% high on that account.
+
+Clock gates from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate that synthesis inserts is the kit's gate with a test enable
+(``sky130_fd_sc_hd__sdlclkp_2``, ``sg13g2_slgcp_1`` in the IHP reference
+synthesis). The scan step wires every test enable to ``scan_en``, as for the
+root gates, so in shift every gate passes its clock and every chain shifts
+through all its registers. In capture each gate follows its own enable, so
+the enable cones stay observable. The gates are cells of the netlist, not of
+the RTL, which keeps its root gates behind the clock-gate wrapper.
+
+The registers that stay off the root gates (the sequencer, the gate enables,
+the ports' ready and capture registers) stay off them in the variant too, but
+synthesis puts gates of its own on those that have enables, the capture
+registers among them. Their clock then arrives through a gate like that of any
+other gated register, and the port-register spread and the port budgets are
+timed with the gates in place.
+
+A gate's clock arrives ahead of its registers' by the gate's delay and its
+share of the tree, 0.4 to 1.0 ns at ss (tree step of the gated layout), and
+its enable path loses that much. At 75 MHz with 0.4 ns of setup uncertainty
+and 5% OCV, an enable path inside ``clk`` keeps about 11.9 ns less the gate's
+own setup, against about 12.9 ns at a multiplexer register. Sign-off times
+every gate's enable as a clock gating check, with its own clock arrival.
+
+The variant also needs an input delay on ``rst_n`` and ``ctl_rst_n`` for
+synthesis alone. Every register with an asynchronous reset starts a path from
+its reset port, through the clear-to-output arc, and the constraints bound
+those paths only by a maximum delay (Resets). Synthesis gates no enable whose
+cone holds a path that it takes as untimed, so with the bound alone it gated
+119 bits. The input delay gives synthesis the same budget, half a cycle of
+each port's clock, that sign-off checks with the bound, so the gates and their
+enables are built for the check that later applies to them. Layout and
+sign-off keep the bound, and the IHP reference's timing is read with the
+shared constraints. ``ctl_rst_n`` reaches enables of the ``clk`` domain only
+through control registers, and against the ``clk`` edge that follows, half a
+``ctl_clk`` cycle leaves synthesis no budget, so it leaves those enables with
+their multiplexers (part of the 93 bits that it reports as late). Sign-off
+times them by the bound of 13.333 ns.
+
+The function is unchanged, which equivalence with the RTL proves for the
+functional mode, and the testbench's reset runs pass on the gated netlist
+(``make check_resets``). Reset assertion is asynchronous in both releases, so
+an enable that depends on a register with reset may change at any time while
+the reset falls. A latch gate then passes either a whole clock pulse or none,
+as a multiplexer register captures either its old or its new data. Only a
+change inside the latch's setup window can leave it undecided, the same window
+in which a multiplexer register would go metastable. Of the state that a core
+reset keeps, the coefficient table is an SRAM whose address, data and write
+flag come from control registers without reset (``coef_entry``,
+``coef_wdata``, ``coef_we``), loaded only when a transfer is handed over. The
+issue strobe in the core and the request flags are the only registers with
+reset on the way, so a reset can stop a table access or make those registers
+load the same pending transfer again, and the access is repeated after it.
 
 Scan
 ----
@@ -820,9 +1102,13 @@ Scan
 Scan uses mux-D flops in eight chains (``scan_in[7:0]``, ``scan_out[7:0]``),
 chain 0 in the ``ctl_clk`` domain and chains 1 to 7 in the ``clk`` domain, each
 inside one clock domain, stitched by placement and at most about 1,100 flops
-long. In the ``shift`` mode both clocks run at 40 ns, ``scan_en`` and
-``test_mode`` are 1, the clock gates pass through their test enable and the
-reset synchronizers are bypassed. No chain ends on a synchronizer's first
+long. In the ``shift`` mode both clocks run at 40 ns, ``test_mode`` is 1,
+the clock gates pass through their test enable and the reset synchronizers are
+bypassed. ``scan_en`` is timed in that mode as an input of the shift clocks,
+with half of the 40 ns cycle like every other port, because it switches
+between the last shift and the capture edge and must reach every scan flop's
+select and every clock gate's test enable within a cycle. The functional mode
+holds it at 0. No chain ends on a synchronizer's first
 stage. The RTL declares the scan ports and ties ``scan_out`` low, and the flow
 inserts the chains.
 

@@ -322,7 +322,8 @@ def main():
         rows[unit_of(members[0])].append((members[0], "DE", len(members)))
     gates = [name for name, cell in kinds.items() if GATE.search(cell) and not name.startswith("u_cg_")]
     for gate, members in gated_registers(cells, flops, gates).items():
-        rows[unit_of(gate)].append((gate, "GATE", len(members)))
+        unit = Counter(unit_of(member) for member in members).most_common(1)[0][0] if members else "top"
+        rows[unit].append((gate, "GATE", len(members)))
     print()
     print("hold buffers by the start and end of the path through them")
     for (start, end), count in sorted(hold_paths(cells).items(), key=lambda item: -item[1]):
