@@ -10,10 +10,11 @@ include tools/tools.mk
 BUILD := build
 STAMPS := $(BUILD)/stamps
 KIT_VIEWS := $(BUILD)/kit/sky130
-# RELEASE picks the hand-off. Release 1.0 (the default) keeps the registers' enable multiplexers, and RELEASE=1.2
-# synthesizes with clock gates in their place. The gated netlist and its layouts get folders of their own, and
-# GATES=1 or GATES= picks either netlist for any target. The outline stays that of the frozen netlist.
-RELEASE ?= 1.0
+# RELEASE picks the hand-off. Release 1.2 (the default) synthesizes with clock gates in place of the registers'
+# enable multiplexers, and RELEASE=1.0 keeps the multiplexers. The gated netlist and its layouts get folders of
+# their own, and GATES=1 or GATES= picks either netlist for any target. The outline stays that of the frozen
+# netlist.
+RELEASE ?= 1.2
 GATES ?= $(if $(filter 1.0,$(RELEASE)),,1)
 SYNTH_VARIANT := $(if $(GATES),_gates)
 SYNTH_DIR := $(BUILD)/synth/sky130$(SYNTH_VARIANT)

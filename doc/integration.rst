@@ -9,8 +9,11 @@ and registers are in the interface description (Pileus-FRC interface).
 Hand-off views
 --------------
 
-``make views`` builds every view of the routed layout into
-``build/flow/utilization_0.33/final``. The layout uses the 33% outline, a die
+``make views`` builds every view of the routed layout of release 1.2 into
+``build/flow/utilization_0.33/gates/final`` (``RELEASE=1.0`` builds those of
+release 1.0 into ``build/flow/utilization_0.33/final``). The two releases share
+the RTL, the outline and the pins. Release 1.2 is synthesized with clock gates
+on the register enables, which lowers full-load power. The layout uses the 33% outline, a die
 of 2503.7 x 1574.0 um, because the specification's 46% outline (2383.1 x
 1500.6 um) does not route on met1 to met4 (see the README and the pending
 list). The block is therefore 10% larger than the goal of the specification's
@@ -69,9 +72,11 @@ avoids: the abstract obstructed met1 to met4 only where wires ran (93 to 99%
 of the outline), and the constraints named the slow library in their driving
 cells, so a session at tt or ff alone stopped reading them.
 
-The IHP reference netlist is ``build/synth/ihp/frc.v`` (``make synth_ihp``),
-with its post-synthesis timing in ``build/synth/ihp/timing.txt``
-(``make sta_ihp``).
+The IHP reference netlist of release 1.2 is ``build/synth/ihp_gates/frc.v``
+(``make synth_ihp``), with its post-synthesis timing in
+``build/synth/ihp_gates/timing.txt`` (``make sta_ihp``). It is synthesized
+with the same clock gates on the register enables as the sky130 netlist.
+Release 1.0's is in ``build/synth/ihp`` (``RELEASE=1.0``).
 
 Remap of memories and clock gates
 ---------------------------------
@@ -106,8 +111,25 @@ Only the wrappers differ between the kits. Every other RTL file is common.
      - two flops and ``sky130_fd_sc_hd__mux2_1``
      - two flops and ``sg13g2_mux2_1``
 
-Synthesis adds enable clock gates below the root gates, ``sdlclkp_2`` on
-sky130 and ``slgcp_1`` on IHP.
+Below the root gates, synthesis puts clock gates of its own on the register
+enables. They are cells of the netlist, not of the RTL, so no wrapper holds
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - sky130
+     - IHP reference
+   * - 1.2
+     - 411 x ``sky130_fd_sc_hd__sdlclkp_2`` on 5,847 bits, test enable on ``scan_en``
+     - 1,014 x ``sg13g2_slgcp_1`` on 5,833 bits (the kit's fanout limit of 8 splits the sets), test
+       enable tied low
+   * - 1.0
+     - 9 x ``sky130_fd_sc_hd__sdlclkp_2`` on 119 bits
+     - 43 x ``sg13g2_slgcp_1`` on 244 bits
+
+The IHP reference gets no scan, so its gates' test enables stay tied low.
 
 Pins
 ----

@@ -816,12 +816,13 @@ registers stay off the root gates. A ready is low while its group is gated,
 and a valid on any input or a pending coefficient access opens the gates.
 The control domain has its own gate, opened by AXI4-Lite activity.
 
-Below the root gates the registers of release 1.0 keep their enables as
-multiplexers. Its synthesis gates only 119 bits behind nine inferred gates,
-and 4,728 registers are enable flops. The root gates hold 7,047 flops and the
-inferred gates alone 67 more, 92.5% in all (idle power check of release 1.0).
-The ``GATES`` variant has synthesis put a gate on each register enable instead
-(Power at full load).
+Below the root gates, release 1.2 has synthesis put a gate on each register
+enable (Power at full load): 411 gates on 5,847 bits, with 158 enable flops
+left. In release 1.0 the registers kept their enables as multiplexers, with
+only 119 bits behind nine inferred gates and 4,728 enable flops. The root gates
+hold 7,047 flops in both releases, and the inferred gates alone 512 more in
+release 1.2 (98.3% in all) and 67 more in release 1.0 (92.5%), by the idle
+power check.
 
 Power at full load
 ------------------
@@ -1095,6 +1096,13 @@ flag come from control registers without reset (``coef_entry``,
 issue strobe in the core and the request flags are the only registers with
 reset on the way, so a reset can stop a table access or make those registers
 load the same pending transfer again, and the access is repeated after it.
+
+Release 1.2 takes the clock gates from synthesis. Its routed layout in the
+33% outline draws 56.85 mW at full load and 2.30 mW in blanking (4.0%), 21%
+under release 1.0 and more than the prediction, because synthesis gates 1,119
+bits beyond the enable registers and the trees draw 1.3 mW less for all their
+884 added cells. The gates' clock pins cost 1.6 mW and hold repair adds 1,206
+buffers (run record ``power_gates_33``).
 
 Scan
 ----

@@ -327,10 +327,11 @@ Results
 -------
 
 The RTL is that of commit 394bb0e, the last RTL change. The rows are the
-routed hand-off layout at 33% of commit a11e6eb, taken with the variables of
-``make signoff`` before the recorded sign-off run. CI repeats the reset state,
-the scan shift and the stream comparison on the placed 46% layout of every
-build. Times are wall-clock times.
+routed hand-off layout of release 1.2 at 33% (clock gates on the register
+enables, run record ``power_gates_33``), taken with the variables of ``make
+signoff``, with release 1.0's figures where they differ. CI repeats the reset
+state, the scan shift, the stream comparison and the reset runs on the placed
+46% layout of every build. Times are wall-clock times.
 
 .. list-table::
    :header-rows: 1
@@ -347,30 +348,38 @@ build. Times are wall-clock times.
      - passes
      - 1 s
    * - stream comparison
-     - routed netlist and IHP netlist
+     - routed netlist and IHP netlist, both with clock gates on the enables
      - 35,299 beats identical
      - passes
-     - 20 s
+     - 19 s
+   * - reset runs
+     - routed netlist
+     - ``core_reset`` 89,587 cycles, ``ctl_reset`` 64,277, ``table_reload``
+       29,347
+     - passes
+     - 23 s
    * - scan shift
      - routed netlist
-     - 8 chains, 7,692 flops (133, and 1,079 to 1,080 a chain), 2,224 cycles
+     - 8 chains, 7,692 flops (133, and 1,079 to 1,080 a chain), 2,224 cycles,
+       through the 411 gates that synthesis inserted
      - passes
-     - 1 s
+     - 3 s
    * - power
      - routed, tt parasitics
-     - active 71.94 mW of standard cells (clock 19.45), idle 4.33 mW (6.0%)
+     - active 56.85 mW of standard cells (clock 19.74), idle 2.30 mW (4.0%);
+       release 1.0 71.94 mW (clock 19.45), 4.33 mW (6.0%)
      - passes
-     - 190 s
+     - 230 s
    * - flops behind clock gates
      - routed netlist
-     - 92.5% (7,047 under root gates, 67 under inferred gates alone, 578
-       ungated of 7,692)
+     - 98.3% (7,047 under root gates, 512 under inferred gates alone, 133
+       ungated of 7,692); release 1.0 92.5% (67 and 578)
      - passes
      - with power
    * - port clocks
      - routed, ss parasitics
-     - ``clk`` 3.883 to 4.062 ns at 360 registers, skew 0.179 ns;
-       ``ctl_clk`` skew 0.028 ns
+     - ``clk`` 4.762 to 5.027 ns at 355 registers, skew 0.265 ns;
+       ``ctl_clk`` skew 0.035 ns; release 1.0 3.883 to 4.062 ns, 0.179 ns
      - passes
      - 2 s
    * - whole field, smooth
@@ -396,8 +405,8 @@ branches. The tree builder bounds the skew over all sinks, not over this
 subset, so the ECO stage of the layout balances them (run record
 ``eco_port_clocks``).
 
-The reset runs came after that sign-off run. They were run with ``make
-check_resets`` on the routed 33% netlist
+Before the routed layout of release 1.2 existed, the reset runs were run with
+``make check_resets`` on release 1.0's routed 33% netlist
 (``CHECK_NETLIST=build/flow/utilization_0.33/final/frc.v``) and on the placed
 netlist of the ``GATES=1`` layout at 33% (``GATES=1 UTILIZATION=0.33
 CHECK_NETLIST=build/flow/utilization_0.33/gates/6_placed.v``), twice each.
@@ -409,8 +418,8 @@ each run. The times give both repeats.
 
    * - run
      - cycles
-     - routed 33% netlist
-     - ``GATES=1`` placed netlist
+     - release 1.0, routed
+     - ``GATES=1``, placed
    * - ``core_reset``
      - 89,587
      - passes, 4.3 and 8.8 s
@@ -466,9 +475,10 @@ its own (500 ps from the mean in a design with macros), where the limit here
 comes from the port budgets and is tighter.
 
 The command passes its early checks on the placed layout of both kits in CI.
-Its whole recorded run on the routed 33% layout (run record
-``signoff_routed_33``) ends SIGNOFF OPEN: every check passes but the goal for
-the die area, which is pending.
+Its whole recorded run on the routed 33% layout of release 1.2 (run record
+``signoff_routed_33_gates``), as that of release 1.0 (``signoff_routed_33``),
+ends SIGNOFF OPEN: every check passes but the goal for the die area, which is
+pending.
 
 Known gaps
 ----------
@@ -501,10 +511,7 @@ matters as well.
   and the P3 and P4 registers, pin windows, the scan enable beside the root
   gates and the columns arrangement were judged by prediction alone, and the
   line-cache split was neither written nor laid out (design review R26 to
-  R38). The ``GATES`` netlist was taken only to global route, with its
-  equivalence proved. Its placed netlist at 33% passes the three reset runs
-  (``check_resets``), and it has not been through the other nine bench runs
-  or the scan and power checks.
+  R38). The ``GATES`` netlist was laid out at 46% only to global route.
 * The SRAMs have typical timing views only. Sign-off times the paths through
   them as estimates, and ``make sram_paths`` gives their margin with the SRAM
   delays taken 1.75 times (+2.02 ns at the worst read path of the 33% layout).

@@ -214,6 +214,20 @@ the kit's calibre extraction after detailed routing. Setup is at
      - 4,934, 4,110, 3,087 after rerouting
      -
      -
+   * - clock gates, 33%, placement density 0.62 (``power_gates_33``)
+     - detailed route
+     - +0.047 ns after the route repair (flow)
+     - +0.151 ns (flow)
+     - congestion 885 in the global route's own sum, against 205 below
+     - 609 (router)
+     -
+   * - release 1.2, clock gates, 33%, density 0.55 (``power_gates_33``)
+     - views, sign-off
+     - +0.212 ns, 0 (sign-off)
+     - +0.026 ns (sign-off)
+     - 220 (254 after rerouting)
+     - 0 (router), 0 (KLayout)
+     - 504,142 um2 (sign-off)
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
@@ -224,11 +238,12 @@ the routes with previous-field reads on port A (``route_22``), the three
 attempts at 46% with the frozen netlist (``route_46_arrangements``,
 ``route_46_straps`` and ``route_46_caches``) and the sweep that found the 33%
 layout (``route_33``), and the attempts of the area recovery at 46%
-(``route_46_trees`` and ``route_46_area``). The overflow of the earlier attempts is that of the
+(``route_46_trees`` and ``route_46_area``), and the power recovery of release
+1.2 (``power_gates_33``). The overflow of the earlier attempts is that of the
 first route, of the later ones that at the end of global routing. The 46%
-outline does not route, and the hand-off layout is the variant at 33%, shown
-below (met4, met5 and the cells, drawn by ``flow/picture.tcl`` at 2.4 um a
-pixel from the final DEF).
+outline does not route, and the hand-off layout is the variant at 33%, that of
+release 1.2 shown below (met4, met5 and the cells, drawn by
+``flow/picture.tcl`` at 2.4 um a pixel from the final DEF).
 
 .. image:: frc_routed.png
    :width: 640

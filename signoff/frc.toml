@@ -7,12 +7,12 @@ design = "designs/frc.json"
 # reset-state synchronizers between the domains (u_sync_ctl_alive, u_sync_core_alive) are timed paths too.
 related_clocks = [["clk", "ctl_clk"]]
 
-# The routed views of the default 'make', at the utilization that routes (ROUTED_UTILIZATION in the Makefile).
-# The gated netlist's layout is read with -D netlist=sky130_gates -D layout=utilization_0.33/gates, as
-# 'make signoff RELEASE=1.2' does. Sign-off writes its own final netlist and extracts its own parasitics.
+# The routed views of release 1.2, the default 'make', at the utilization that routes (ROUTED_UTILIZATION in the
+# Makefile). Release 1.0 is read with -D netlist=sky130 -D layout=utilization_0.33, as 'make signoff RELEASE=1.0'
+# does. Sign-off writes its own final netlist and extracts its own parasitics.
 [vars]
-netlist = "sky130"
-layout = "utilization_0.33"
+netlist = "sky130_gates"
+layout = "utilization_0.33/gates"
 
 [files]
 synth = "build/synth/$netlist/frc.v"

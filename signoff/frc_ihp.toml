@@ -6,10 +6,10 @@ design = "designs/frc_ihp.json"
 # Clocks of one source: ctl_clk is divided from clk's source outside the block and timed with it.
 related_clocks = [["clk", "ctl_clk"]]
 
-# The IHP netlist of the default 'make'; -D netlist=ihp_gates reads the one synthesized with clock gates on the
-# register enables, as the sky130 one of RELEASE=1.2.
+# The IHP netlist of release 1.2, synthesized with the same clock gates on the register enables as the sky130
+# one; -D netlist=ihp reads that of release 1.0.
 [vars]
-netlist = "ihp"
+netlist = "ihp_gates"
 
 [files]
 synth = "build/synth/$netlist/frc.v"
