@@ -257,14 +257,21 @@ $(FINAL)/frc_routed.png: $(FINAL)/frc.def flow/picture.tcl
 		openroad -no_splash -threads 8 -exit flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1
 
 # Floorplan and scan targets, and a run on a damaged copy that must fail
+# The outline is that of the frozen netlist, so the checks read its synthesis whatever netlist is laid out.
 
-check_floorplan: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py signoff/pending
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def --pending signoff/pending \
+FROZEN_NETLIST := $(BUILD)/synth/sky130/frc.v
+ifneq ($(GATES),)
+$(FROZEN_NETLIST): FORCE
+	$(MAKE) GATES= synth
+endif
+
+check_floorplan: $(FLOW_DIR)/6_placed.odb $(FROZEN_NETLIST) scripts/check_floorplan.py signoff/pending
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def --netlist $(FROZEN_NETLIST) --pending signoff/pending \
 		--floorplan-script flow/floorplan.tcl --layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl
 
-check_floorplan_fault: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py scripts/damage_def.py
+check_floorplan_fault: $(FLOW_DIR)/6_placed.odb $(FROZEN_NETLIST) scripts/check_floorplan.py scripts/damage_def.py
 	python3 scripts/damage_def.py $(FLOW_DIR)/6_placed.def $(FLOW_DIR)/damaged_rotated.def --rotate u_ram_cur_y.u_macro
-	if python3 scripts/check_floorplan.py $(FLOW_DIR)/damaged_rotated.def \
+	if python3 scripts/check_floorplan.py $(FLOW_DIR)/damaged_rotated.def --netlist $(FROZEN_NETLIST) \
 		--floorplan-script flow/floorplan.tcl --layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl; then \
 		echo "check_floorplan passed a rotated macro"; exit 1; \
 	else \
@@ -273,9 +280,9 @@ check_floorplan_fault: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py scrip
 
 # On a variant below 46%: the same check with the pending row of that miss taken out, which must fail
 
-check_floorplan_open: $(FLOW_DIR)/6_placed.odb scripts/check_floorplan.py signoff/pending
+check_floorplan_open: $(FLOW_DIR)/6_placed.odb $(FROZEN_NETLIST) scripts/check_floorplan.py signoff/pending
 	grep -v "^frc:goals:die_area_um2 " signoff/pending > $(FLOW_DIR)/pending_unlisted || test $$? -eq 1
-	if python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def --pending $(FLOW_DIR)/pending_unlisted \
+	if python3 scripts/check_floorplan.py $(FLOW_DIR)/6_placed.def --netlist $(FROZEN_NETLIST) --pending $(FLOW_DIR)/pending_unlisted \
 		--floorplan-script flow/floorplan.tcl --layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl; then \
 		echo "check_floorplan passed a missed utilization that the pending list does not name"; exit 1; \
 	else \
