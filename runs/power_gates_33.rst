@@ -112,6 +112,40 @@ inputs and behind input ports. They draw 0.43 mW.
      - 92.5%
      - 98.3%
 
+A smaller outline
+-----------------
+
+With less cell area and the scaled density, one smaller outline was tried at
+global route: 36%, gated netlist, density 0.55, four threads (``make
+UTILIZATION=0.36 global_route``). It leaves 2,653 gcell edges short after
+rerouting, against 254 for the 33% layout of release 1.2 and 4,934 for the
+gated netlist at 36% with the density of 0.62 (``route_46_area``), and its
+setup after the route repair is -0.295 ns. ``make crossing_census`` gives the
+busiest cut of each tier and channel against its supply:
+
+.. list-table:: Tracks at the busiest cut, 36% with clock gates
+   :header-rows: 1
+
+   * - region
+     - tracks
+     - supply
+   * - north tier
+     - 776
+     - 1,058 (73%)
+   * - middle tier
+     - 1,103
+     - 1,295 (85%)
+   * - south tier
+     - 1,019
+     - 1,295 (79%)
+   * - channel 1, at x = 1,670 um
+     - 347
+     - 338 (103%)
+
+The routed 33% layouts use at most 66 to 68% of a tier's supply
+(specification, Targets for the 46% outline), and channel 1 runs over where
+the read logic of the window caches gathers. The outline stays at 33%.
+
 Trials that were not taken
 --------------------------
 
