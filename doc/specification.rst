@@ -1102,7 +1102,9 @@ Release 1.2 takes the clock gates from synthesis. Its routed layout in the
 under release 1.0 and more than the prediction, because synthesis gates 1,119
 bits beyond the enable registers and the trees draw 1.3 mW less for all their
 884 added cells. The gates' clock pins cost 1.6 mW and hold repair adds 1,206
-buffers (run record ``power_gates_33``).
+buffers (run record ``power_gates_33``). Trees designed for the floorplan, the
+second candidate, saved at most 0.85 mW at placement and broke the skew bound
+(run record ``power_trees_33``), so release 1.2 keeps the stock tree.
 
 Scan
 ----

@@ -221,6 +221,13 @@ the kit's calibre extraction after detailed routing. Setup is at
      - congestion 885 in the global route's own sum, against 205 below
      - 609 (router)
      -
+   * - five clock-tree designs, gated netlist, 33%, density 0.62 (``power_trees_33``)
+     - global route
+     - -0.892 to +0.481 ns
+     - +0.128 to +0.151 ns
+     - 970 to 1,302 edges at the end of global routing
+     -
+     -
    * - release 1.2, clock gates, 33%, density 0.55 (``power_gates_33``)
      - views, sign-off
      - +0.212 ns, 0 (sign-off)
@@ -239,7 +246,7 @@ attempts at 46% with the frozen netlist (``route_46_arrangements``,
 ``route_46_straps`` and ``route_46_caches``) and the sweep that found the 33%
 layout (``route_33``), and the attempts of the area recovery at 46%
 (``route_46_trees`` and ``route_46_area``), and the power recovery of release
-1.2 (``power_gates_33``). The overflow of the earlier attempts is that of the
+1.2 (``power_gates_33`` and ``power_trees_33``). The overflow of the earlier attempts is that of the
 first route, of the later ones that at the end of global routing. The 46%
 outline does not route, and the hand-off layout is the variant at 33%, that of
 release 1.2 shown below (met4, met5 and the cells, drawn by
