@@ -255,10 +255,11 @@ release 1.2 shown below (met4, met5 and the cells, drawn by
 .. image:: frc_routed.png
    :width: 640
 
-The whole recorded sign-off of the 33% layout (SIGNOFF OPEN, every check
-passed but the goal for the die area) is summarized in the record
-``signoff_routed_33``, and its main figures are in ``signoff.csv``, which later
-runs are held to. The sign-offs of the 22% layout and, before the RTL changes
+The whole recorded sign-offs of the 33% layouts (SIGNOFF OPEN, every check
+passed but the goal for the die area) are summarized in the records
+``signoff_routed_33`` (release 1.0) and ``signoff_routed_33_gates`` (release
+1.2). ``signoff.csv`` holds the main figures of release 1.2, which later runs
+are held to. The sign-offs of the 22% layout and, before the RTL changes
 of the second plan reading, of the 30% layout are kept in
 ``signoff_routed_22`` and ``signoff_routed_30``.
 
