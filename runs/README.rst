@@ -258,8 +258,9 @@ release 1.2 shown below (met4, met5 and the cells, drawn by
 The whole recorded sign-offs of the 33% layouts (SIGNOFF OPEN, every check
 passed but the goal for the die area) are summarized in the records
 ``signoff_routed_33`` (release 1.0) and ``signoff_routed_33_gates`` (release
-1.2). ``signoff.csv`` holds the main figures of release 1.2, which later runs
-are held to. The sign-offs of the 22% layout and, before the RTL changes
+1.2), and the release runs in ``signoff_release`` and ``signoff_release_12``.
+``signoff.csv`` holds the main figures of release 1.2, which later runs are
+held to. The sign-offs of the 22% layout and, before the RTL changes
 of the second plan reading, of the 30% layout are kept in
 ``signoff_routed_22`` and ``signoff_routed_30``.
 
