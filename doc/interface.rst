@@ -200,6 +200,22 @@ every response is OKAY.
      - RW
      - 12
      - ``[3:0]`` stripe size ``n`` in blocks
+   * - 0x014
+     - FIELD_CYCLES
+     - RO
+     - 0
+     - ``[23:0]`` core cycles of the last completed field, saturating at
+       0xFFFFFF
+   * - 0x018
+     - FIELD_BUDGET
+     - RW
+     - 0x1312D0
+     - ``[23:0]`` cycle budget of a field (1,250,000 by default)
+   * - 0x01C
+     - OVERRUN
+     - RW1C
+     - 0
+     - ``[0]`` a field has passed its budget; write 1 to clear
    * - 0x400 + 4e
      - COEF0[e]
      - RW
@@ -230,6 +246,45 @@ geometry of its field. To change the geometry at a known field, software sets
 TABLE_LOAD, waits for TABLE_WRITABLE, writes the registers and clears
 TABLE_LOAD. The next field to start then uses the new values, and FIELD_COUNT
 tells which field that is.
+
+FIELD_CYCLES, FIELD_BUDGET and OVERRUN are new in release 1.3. Release 1.2
+reads 0 at their addresses. A field starts in the first core cycle in which
+FIELD_ACTIVE is 1 and ends in the cycle in which its last pixel enters the
+output FIFO, the last in which FIELD_ACTIVE is 1. The running count of a field
+is 1 in its start cycle and grows by one in each later cycle of the field, up to
+0xFFFFFF. When the field ends, FIELD_CYCLES takes the count of its end cycle,
+which is the field's length in core cycles, and keeps it until the next field
+ends. A field that is dropped by a core reset never ends and leaves no length.
+
+At the ports, the start cycle is the cycle before ``mv_ready`` first rises
+after the field's header was accepted. The end cycle is the cycle before the
+field's last pixel is first offered on ``m_out`` (``m_out_tvalid`` high),
+provided that no earlier pixel is still waiting in the output FIFO. That holds
+whenever ``m_out_tready`` has been high in every cycle since the field's first
+pixel was offered. The length is then the number of cycles from the rise of
+``mv_ready`` to the first offer of the last pixel, both counted. For example, a
+field whose ``mv_ready`` rises in cycle 100 and whose last pixel is first
+offered in cycle 5,099 has a length of 5,000, with its start in cycle 99 and
+its end in cycle 5,098.
+
+A field uses the budget that FIELD_BUDGET holds in its start cycle. It passes
+its budget in the cycle in which its running count becomes the budget plus
+one, so a budget of 0 is passed in the start cycle of every field, and one of
+0xFFFFFF is never passed because the count saturates. OVERRUN is set at the
+``ctl_clk`` edge that ends that cycle, or at the next core edge when that is
+not a ``ctl_clk`` edge. It therefore holds 1 from the first or the second core
+cycle after the pass. It then stays set until software writes 1 to bit 0. A write of 0 leaves
+it. A field that ends in the cycle in which it passes its budget sets OVERRUN
+and leaves a FIELD_CYCLES of its budget plus one.
+
+A core reset alone clears FIELD_CYCLES and drops the running count with the
+field in progress. FIELD_BUDGET and OVERRUN keep their values. A control reset
+alone returns FIELD_BUDGET to 1,250,000 and OVERRUN to 0, and keeps
+FIELD_CYCLES and the running count. The field in progress keeps the budget that
+it took at its start. A field that passes its budget while the control domain
+is in reset does not set OVERRUN. If a control reset asserts at the edge that
+ends a field's start cycle, the budget that the field takes may mix old and
+default bits, so only whether that field sets OVERRUN is affected.
 
 Coefficient words have no reset value. An access to a coefficient word waits
 until no field is active, so its response can take as long as the rest of the
@@ -295,5 +350,13 @@ Where requests meet
      - taken only once the field in progress has at most 17 pixels still to leave (the 16-entry output FIFO and the output register)
    * - an idle block
      - when no field is in progress and no input valid has been high for 8 cycles, ``mv_ready``, ``s_cur_tready`` and ``s_prv_tready`` are low (the intake gate is closed); a header offered to the idle block waits at most 2 cycles for ``mv_ready``
+   * - a pass of the budget and a write of 1 to OVERRUN that take effect at the same ``ctl_clk`` edge
+     - OVERRUN stays set
+   * - a write to FIELD_BUDGET around the start of a field
+     - the field uses the value held in its start cycle: a write accepted at the edge that begins that cycle is used by the field, and one accepted at the edge that ends it, or later, from the next field start on
+   * - a read of FIELD_CYCLES accepted at the edge that ends a field's end cycle
+     - the read returns the length of the field before; a read accepted at any later edge returns the new length
+   * - a field that ends in the cycle in which it passes its budget
+     - OVERRUN is set and FIELD_CYCLES is the budget plus one
    * - ``m_out_tready`` low
      - the pipeline fills the 16-entry output FIFO and the front end stops issuing; no pixel is lost

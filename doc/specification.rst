@@ -249,6 +249,68 @@ field are taken and held once the field in progress has ended, and the other
 vectors and beats of a field only after it has started. The field ends when
 its last pixel has entered the output FIFO.
 
+Field timing status
+-------------------
+
+A field with large vector differences can overrun its slot (Throughput), and
+software then has to repeat the previous output field. Release 1.3 therefore
+reports each field's length and flags a field that passes a cycle budget while
+it is still running. The registers are FIELD_CYCLES, FIELD_BUDGET and OVERRUN
+(Pileus-FRC interface, Registers). Release 1.2 reads 0 at their addresses.
+
+A field starts in the cycle in which the sequencer's ``fld_start`` is high,
+which is the first cycle with FIELD_ACTIVE set, and ends in the cycle in which
+``out_field_done`` is high, the last cycle with FIELD_ACTIVE set. A start and an
+end never fall in one cycle, because a field can start only while none is
+active. At the ports the start cycle is one cycle before ``mv_ready`` rises for
+the field's first vector, since the vector intake opens the link in the cycle
+after the start. The end cycle is one cycle before the last pixel is offered on
+``m_out``, when the output FIFO holds no earlier pixel, because the FIFO takes
+the pixel at the end of the cycle before ``out_field_done`` and the stream
+register offers it a cycle after that. The testbench checks FIELD_CYCLES from
+these two port events.
+
+A unit of its own, the field timer, holds the new registers. Its core half runs
+on the output group's gated clock. That gate is open from the cycle before a
+field starts (the sequencer waits for it) until at least three cycles after the
+field ends, so every change of the core half falls in a cycle with the gate
+open. The control half runs on ``ctl_clk``, as the configuration registers do.
+
+* The running count of a field is 1 in its start cycle and then grows by one
+  each cycle, saturating at 0xFFFFFF. The core half keeps the count of the cycle
+  before, and forms the count of the current cycle by incrementing it (from 0 in
+  the start cycle).
+* At the end, FIELD_CYCLES takes the count of the end cycle.
+* The field takes the value of FIELD_BUDGET in its start cycle, directly from
+  the control register in that cycle and from its own copy, taken at the end of
+  that cycle, afterwards.
+* The field passes its budget in the cycle in which the count of the cycle
+  before equals the budget and is not 0xFFFFFF. This is the cycle in which the
+  running count becomes the budget plus one. A budget of 0 is therefore passed
+  in the start cycle, and 0xFFFFFF never.
+* The pass crosses to the control domain as a pulse of two core cycles (the
+  pass itself and a register of it), so exactly one ``ctl_clk`` edge sees it,
+  since every other core edge is a ``ctl_clk`` edge. OVERRUN is set at that
+  edge and cleared at an edge that accepts a write of 1 to it, and a set at the
+  same edge wins.
+
+The field timer takes the write strobe of the register port for its two
+writable registers and puts its read word into the register read data at the
+addresses that read 0 before. Its registers change only on a field's start, end
+or pass and on register writes, so a read at the edge at which one of them
+changes returns the value before the change.
+
+A core reset alone drops the field in progress, so the running count stops
+and FIELD_CYCLES returns to 0, as FIELD_COUNT does. FIELD_BUDGET and OVERRUN,
+in the control domain, keep their values. A control reset alone returns
+FIELD_BUDGET to 1,250,000 and OVERRUN to 0 and leaves the core half alone, so
+the running field keeps its count and its budget. A pass while the control
+domain is in reset is lost. The budget is copied from the other domain without
+the staging that protects the geometry (Field sequence), so a control reset
+that asserts at the edge of the copy can give one field a budget that mixes old
+and default bits. Only whether that field sets OVERRUN can then be wrong, and
+software that resets the control domain sets the budget again anyway.
+
 Pipeline
 --------
 
@@ -782,7 +844,8 @@ transfer while the logic behind it is in reset.
 
 A core reset alone drops the field in progress, the next-field header, the
 held window beats, the queues' contents, the output FIFO and any vectors held.
-It keeps the registers and the coefficient table. After it, the vector intake
+It keeps the registers and the coefficient table, except FIELD_CYCLES of
+release 1.3, which returns to 0 (Field timing status). After it, the vector intake
 discards beats until a header, the window intakes discard beats until
 ``tuser``, and the field numbers decide at which field the three streams meet
 again (field numbers).
