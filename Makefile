@@ -529,3 +529,56 @@ signoff: routed sta_ihp
 		CHECK_NETLIST=$(ROUTED_FINAL)/frc.v CHECK_DB=$(ROUTED_FINAL)/frc.odb \
 		CHECK_POWER_SPEF=$(ROUTED_FINAL)/frc_tt_025C_1v80.spef \
 		CHECK_STAGE=final/frc CHECK_TIMING_SPEF=$(ROUTED_FINAL)/frc_ss_100C_1v60.spef
+
+# ----------------------------------------------------------------------------------------------------------
+# Release 1.3: the field timing status, a functional ECO on the routed layout of release 1.2. Release 1.2's RTL
+# and testbench stay as they are, and the changes are patches in eco/ that are applied to a copy of them.
+
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(sort $(shell git ls-files rtl tests/tb 2>/dev/null || find rtl tests/tb -type f))
+RTL_SKY130_ECO := $(call design_files,designs/frc_eco.json)
+RTL_IHP_ECO := $(call design_files,designs/frc_ihp_eco.json)
+ECO_SYNTH_DIR := $(BUILD)/synth/sky130_eco
+ECO_IHP_DIR := $(BUILD)/synth/ihp_eco
+
+.PHONY: eco_src eco_synth eco_synth_ihp eco_sta_ihp
+
+eco_src: $(ECO_SRC)/done
+$(STAMPS)/eco_src.sha: FORCE
+	$(call stamp,eco_src,$(ECO_PATCHES) $(ECO_COPIED))
+$(ECO_SRC)/done: $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl $(ECO_SRC)/rtl
+	cp -r tests/tb $(ECO_SRC)/tests/tb
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i 's|^tests/tb/|$(ECO_SRC)/tests/tb/|' $(ECO_SRC)/tests/tb/frc_tb.f
+	touch $@
+
+$(RTL_SKY130_ECO) $(RTL_IHP_ECO): $(ECO_SRC)/done
+
+# Synthesis of the patched RTL, with the clock gates of release 1.2
+eco_synth: $(ECO_SYNTH_DIR)/frc.v
+$(STAMPS)/synth_eco.sha: FORCE $(KIT_VIEWS)/done $(ECO_SRC)/done
+	$(call stamp,synth_eco,tools/frc_synth.tcl designs/frc_eco.json $(RTL_SKY130_ECO) $(SDC) $(wildcard $(KIT_VIEWS)/*/*))
+$(ECO_SYNTH_DIR)/frc.v: $(STAMPS)/synth_eco.sha
+	mkdir -p $(ECO_SYNTH_DIR)
+	FLOW_SYNTH_GATES=1 $(call synthesize,sky130,$(ECO_SYNTH_DIR),$(KIT_VIEWS),$(RTL_SKY130_ECO))
+
+eco_synth_ihp: $(ECO_IHP_DIR)/frc.v
+$(STAMPS)/synth_ihp_eco.sha: FORCE $(ECO_SRC)/done
+	$(call stamp,synth_ihp_eco,tools/frc_synth.tcl designs/frc_ihp_eco.json $(RTL_IHP_ECO) $(SDC))
+$(ECO_IHP_DIR)/frc.v: $(STAMPS)/synth_ihp_eco.sha
+	mkdir -p $(ECO_IHP_DIR)
+	FLOW_SYNTH_GATES=1 $(call synthesize,ihp,$(ECO_IHP_DIR),-,$(RTL_IHP_ECO))
+
+eco_sta_ihp: $(ECO_IHP_DIR)/timing.txt
+$(STAMPS)/sta_ihp_eco.sha: FORCE $(ECO_IHP_DIR)/frc.v
+	$(call stamp,sta_ihp_eco,flow/ihp_synth_timing.tcl $(SDC) $(ECO_IHP_DIR)/frc.v)
+$(ECO_IHP_DIR)/timing.txt: $(STAMPS)/sta_ihp_eco.sha
+	IHP_NETLIST=$(ECO_IHP_DIR)/frc.v IHP_REPORTS=$(ECO_IHP_DIR) openroad -no_splash -threads 8 -exit flow/ihp_synth_timing.tcl > $(ECO_IHP_DIR)/timing.log 2>&1
+	{ grep -E "^(wns|tns|worst slack)" $(ECO_IHP_DIR)/timing.log; grep -E "group|VIOLATED|MET" $(ECO_IHP_DIR)/timing_groups.txt; } > $@.new
+	cat $@.new
+	awk '/^worst slack max/ { found = 1; if ($$4 < 0) bad = 1 } END { exit !(found && !bad) }' $@.new || \
+		{ echo "IHP post-synthesis setup of the patched RTL is not met at slow_1p08V_125C"; exit 1; }
+	mv $@.new $@
