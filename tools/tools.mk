@@ -8,6 +8,9 @@ EQUIV := eqcheck
 # Synthesis: $(call synthesize,KIT,OUT_DIR,KIT_VIEWS,RTL_FILES)
 synthesize = $(SYNTH) tools/frc_synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
 
+# Synthesis of the field timer's ECO netlist: $(call synthesize_eco,OUT_DIR,KIT_VIEWS,SDC,RTL_FILES)
+synthesize_eco = $(SYNTH) tools/frc_eco_synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1
+
 # Equivalence reference with the scan outputs taken off: $(call reference,OUT,RTL_FILES,LIBS)
 reference = $(SYNTH) ref --top frc --remove-port scan_out $(foreach lib,$(3),--lib $(lib)) -o $(1) --findings $(1).found $(2)
 
