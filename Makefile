@@ -542,7 +542,7 @@ RTL_IHP_ECO := $(call design_files,designs/frc_ihp_eco.json)
 ECO_SYNTH_DIR := $(BUILD)/synth/sky130_eco
 ECO_IHP_DIR := $(BUILD)/synth/ihp_eco
 
-.PHONY: eco_src eco_synth eco_synth_ihp eco_sta_ihp
+.PHONY: eco_src eco_synth eco_synth_ihp eco_sta_ihp eco_netlist
 
 eco_src: $(ECO_SRC)/done
 $(STAMPS)/eco_src.sha: FORCE
@@ -582,3 +582,14 @@ $(ECO_IHP_DIR)/timing.txt: $(STAMPS)/sta_ihp_eco.sha
 	awk '/^worst slack max/ { found = 1; if ($$4 < 0) bad = 1 } END { exit !(found && !bad) }' $@.new || \
 		{ echo "IHP post-synthesis setup of the patched RTL is not met at slow_1p08V_125C"; exit 1; }
 	mv $@.new $@
+
+# The field timer with its glue, synthesized alone as the cells that the ECO adds to release 1.2's netlist
+ECO_NETLIST_DIR := $(BUILD)/eco/netlist
+ECO_NETLIST_RTL := $(ECO_SRC)/rtl/frc_field_timer.sv eco/frc_field_timer_eco.sv
+
+eco_netlist: $(ECO_NETLIST_DIR)/frc_field_timer_eco.v
+$(STAMPS)/eco_netlist.sha: FORCE $(KIT_VIEWS)/done $(ECO_SRC)/done
+	$(call stamp,eco_netlist,tools/frc_eco_synth.tcl eco/frc_field_timer_eco.sdc $(ECO_NETLIST_RTL) $(wildcard $(KIT_VIEWS)/*/*))
+$(ECO_NETLIST_DIR)/frc_field_timer_eco.v: $(STAMPS)/eco_netlist.sha
+	mkdir -p $(ECO_NETLIST_DIR)
+	$(call synthesize_eco,$(ECO_NETLIST_DIR),$(KIT_VIEWS),eco/frc_field_timer_eco.sdc,$(ECO_NETLIST_RTL))
