@@ -1714,3 +1714,157 @@ clocks add 76 tracks there. That is still 80, 268 and 318 tracks over the
 targets, and the layout leaves 10,323 gcell edges short. Scaled by the
 measured effect of the gates, the combination with the cache split would come
 to about 580, 850 to 940 and 800 to 900 tracks, over every target still.
+
+Release 1.3: the field timing ECO
+---------------------------------
+
+Release 1.3 adds the field timer (Field timing status) to the routed layout of
+release 1.2 as a functional ECO. Release 1.2's RTL, constraints, testbench and
+scripts stay as they are, so ``make`` still builds its database. The RTL and
+testbench changes are patches in ``eco/`` that ``make eco_src`` applies to a
+copy in ``build/eco/src``, and the ECO is a scripted layout stage on release
+1.2's routed database. The figures below are estimates from synthesis (``make
+eco_synth`` and ``make eco_netlist``) unless a run record is named.
+
+Cells and registers
+~~~~~~~~~~~~~~~~~~~
+
+The unit holds 98 flops. Synthesis of the whole patched RTL gives 29,871 cells
+against release 1.2's 29,335 (536 more, 7,790 registers against 7,692), but
+most of the difference is synthesis restructuring the read multiplexer and the
+write decoder of the register port. The ECO does not take that netlist.
+Instead, the unit is synthesized alone together with its glue
+(``eco/frc_field_timer_eco.sv``), which rebuilds the register port's write
+strobe and read load from the nets that release 1.2 already has, and ORs the
+unit's read word into the D input of the 24 low read data flops. In the cycle
+in which the read data register loads a register's value, release 1.2's D
+input carries 0 at the three new addresses, so the OR gives the patched
+function, and the equivalence check proves it against the patched synthesis.
+That netlist has 310 cells, 98 of them flops, and 3,686 um2, or about 4,300
+um2 once the flops are swapped for their scan twins, about 0.9% of release
+1.2's 504,142 um2 of standard cells.
+
+.. list-table:: Registers of the field timer
+   :header-rows: 1
+
+   * - register
+     - bits
+     - clock
+     - clock gate below the root
+     - reset
+   * - running count
+     - 24
+     - output group's gated clock
+     - inferred, enable FIELD_ACTIVE
+     - none, loaded at each start
+   * - field's budget copy
+     - 24
+     - output group's gated clock
+     - none, its hold multiplexer is shared with the start-cycle select
+     - none, loaded at each start
+   * - FIELD_CYCLES
+     - 24
+     - output group's gated clock
+     - inferred, enable at the field end
+     - core
+   * - pass register
+     - 1
+     - output group's gated clock
+     - none
+     - core
+   * - FIELD_BUDGET
+     - 24
+     - ``ctl_clk``
+     - inferred, enable at a write to 0x018
+     - control
+   * - OVERRUN
+     - 1
+     - ``ctl_clk``
+     - none
+     - control
+
+Clocks and idle power
+~~~~~~~~~~~~~~~~~~~~~
+
+Every core register of the unit sits below the output group's root gate, which
+is closed in idle, and 96 of the 98 flops are also behind an inferred gate or
+the root gate, so the share of flops behind gates stays at 98.3%. In idle only
+OVERRUN and the clock pins of the two inferred gates on ``ctl_clk`` toggle.
+From release 1.2's census (about 1.6 uW for each flop's clock pin at 75 MHz
+with the workload's gating) that is about 3 uW at 37.5 MHz, against release
+1.2's idle power of 2.30 mW. At full load the count and the budget copy clock
+in every cycle of a field, which with the gates' own clock pins comes to about
+0.12 mW, and the counter's data about 0.02 mW more, so full-load power should
+rise by about 0.15 mW (0.3%) and the idle share stay at 4.0%.
+
+In the ECO, the gates and flops of the core half are hung on leaf nets of the
+output group's tree, and those of the control half on leaf nets of the
+``ctl_clk`` tree, near where they are placed. Release 1.2's worst clock-pin
+slew at tt is 149.5 ps against the 150 ps limit, so the script takes leaves
+whose slew leaves room for the new pins, and adds a clock buffer rather than
+load a leaf past that.
+
+Timing
+~~~~~~
+
+The longest new path is the increment of the running count, which starts at
+the sequencer's start flop. That flop stands in the west half of the core,
+about 900 um from the register port, so the unit's synthesis takes 3 ns for
+its clock-to-output and wire. The 24-bit increment is a ripple chain of about
+20 cells, and the path ends at FIELD_CYCLES with 0.82 ns of slack in
+synthesis at ss with the 0.4 ns uncertainty, and 1.78 ns by synthesis's
+estimate of the layout. The 24-bit compare of the pass runs in parallel and is
+shorter. The paths between the domains are the budget into the core copy
+(from ``ctl_clk`` to ``clk``), the pass into OVERRUN and FIELD_CYCLES into the
+read data (from ``clk`` to ``ctl_clk``). Each has a whole ``clk`` cycle, as
+the existing paths between the domains do, and like them needs hold buffers
+against the 0.3 ns of extra uncertainty between the clocks. The read path adds
+one AND-OR level at the read data flops, whose paths from the AXI4-Lite ports
+have over 10 ns of slack in release 1.2.
+
+Placement and scan
+~~~~~~~~~~~~~~~~~~
+
+The unit's inputs come from the register port, at the north edge near x =
+1,300 to 1,470 um, from the sequencer's active flop and the output FIFO's
+end-of-field flop next to it, and from the start flop far to the west. The
+script places each new cell at the centre of the pins that it connects to and
+legalizes only the new cells, every cell of release 1.2 held in place, so the
+unit lands in the north strip beside the register port, where the 33% layout
+leaves free sites. Fill is taken out before and put back after.
+
+The new flops become scan flops. The 25 flops of ``ctl_clk`` join chain 0,
+which holds 133, and the 73 flops of ``clk`` are shared between the ``clk``
+chains that pass nearest, so that no chain grows much past 1,100 flops. Each
+group is inserted between two neighbouring flops of its chain, in the order of
+their places.
+
+ECO targets
+~~~~~~~~~~~
+
+The frozen check compares the ECO's layout with release 1.2's routed DEF and
+keeps its ports, pins, pin order, outline and placement. Its figures get these
+targets in the ECO's sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - reason
+   * - cells added
+     - at most 400
+     - 309 of the unit's netlist (its tie cell is dropped) and up to about 90
+       hold, clock and repair buffers
+   * - cells removed, resized or moved
+     - 0
+     - no cell of release 1.2 is touched
+   * - nets rerouted
+     - at most 300
+     - about 95 existing nets gain or lose a pin (52 port and register
+       outputs, 24 read data inputs, clock leaves, ``scan_en``, the broken
+       chain links), plus neighbours that the router rips up
+
+The other bars are release 1.2's: every sign-off check at every corner, and
+the project's own checks on the ECO's routed netlist (scan, four-state reset,
+reset runs, port clocks, power and floorplan).
