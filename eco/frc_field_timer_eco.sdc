@@ -2,7 +2,8 @@
 
 create_clock -name clk -period 13.333 [get_ports clk]
 create_clock -name ctl_clk -period 26.666 [get_ports ctl_clk]
-set_clock_uncertainty 0.4 [all_clocks]
+# The setup uncertainty of 0.4 ns and 0.6 ns for sign-off's 5% derate on a path of about 12 ns
+set_clock_uncertainty 1.0 [all_clocks]
 
 # The sequencer's start flop stands about 900 um from the unit, so its inputs get 3 ns for clock-to-output and
 # wire. The AXI4-Lite inputs keep the outside's 13.3 ns, and the outputs go to the read data register.
