@@ -12,7 +12,10 @@ the requirements and that derivation alone. R26 to R38 come from a review of
 the derivation for the area recovery at the 46% outline (Floorplan, from
 Crossing census at 46% on), done in the same way. R39 to R52 come from a
 review of the derivation for the power recovery (Power at full load), done in
-the same way. Bench runs are those of the top-level
+the same way. R53 to R65 come from a review of the field timing status of
+release 1.3 and its ECO plan (Field timing status, and Release 1.3: the field
+timing ECO), which worked from the requirements, the specification and the
+interface description alone. Bench runs are those of the top-level
 testbench. The status of each covering test is given in the README's results
 table.
 
@@ -488,6 +491,116 @@ table.
      - The section says that the trial set its limit in the layout steps on
        every net, the SRAM pins included, and that its power was not measured.
      - None.
+   * - R53
+     - OVERRUN on the control domain's gate would miss a pass while software
+       makes no access, since that gate opens only on AXI4-Lite activity (a
+       1,208,457-cycle field with a budget of 1,200,000 and no access would
+       leave it 0).
+     - must-fix
+     - The control half runs on the ungated ``ctl_clk``, which the specification
+       now says with the reason. The ECO hangs it on the ungated tree, and the
+       RTL names ``ctl_clk``.
+     - The equivalence check of the ECO's netlist, which proves each register's
+       clock and enable; the bench's overrun runs.
+   * - R54
+     - The plan relied on the output group's gate being open through a field,
+       while the gating section said only that a group closes when it has no
+       work; a gate closed during a stripe's prefill would stop the count.
+     - must-fix
+     - Idle and clock gating now states that every group has work from the start
+       condition to the end of a field, as the sequencer's enables are built,
+       and Field timing status cites it.
+     - The bench's check of FIELD_CYCLES against the port count in every field
+       of the workload, each of which has prefills.
+   * - R55
+     - The pass rule did not say that it holds only in the field's own cycles;
+       the count and budget copy keep their values after the end, so a field
+       whose length equals its budget would set OVERRUN after its end, and
+       before the first field the registers are unknown.
+     - must-fix
+     - The pass is defined in cycles with FIELD_ACTIVE set, in both documents,
+       and a field whose length equals its budget is stated to leave OVERRUN
+       clear.
+     - The bench's run with the budget equal to a field's length, followed by
+       idle cycles; the four-state reset check reads OVERRUN after reset.
+   * - R56
+     - No outcome was given where a core reset meets a pass, or a read of
+       FIELD_CYCLES meets a core reset.
+     - medium
+     - Two rows in Where requests meet: the order is free for the pass, and the
+       read returns the old length or 0.
+     - None, since the outcome is free; the reset runs check the values after
+       each reset.
+   * - R57
+     - The port definition of the end holds only with ``m_out_tready`` high;
+       under backpressure the last pixel waits behind earlier ones and the exact
+       check fails.
+     - medium
+     - Both documents give the condition and a bound: the port count is at least
+       FIELD_CYCLES and at most FIELD_CYCLES plus the cycles with
+       ``m_out_tready`` low.
+     - The bench's FIELD_CYCLES check, exact where the condition holds and by
+       the bound in the backpressure run.
+   * - R58
+     - The start seen at the ports assumed that the intake gate is open at the
+       start.
+     - medium
+     - The documents state that a field starts only with every root gate open,
+       so ``mv_ready`` rises in the cycle after the start whether or not a
+       vector is offered.
+     - The bench's port count of the start in every field.
+   * - R59
+     - Inserting the 73 ``clk`` flops into the two or three nearest chains would
+       take them past the 1,100-flop limit.
+     - medium
+     - At least four chains take them, 19, 18, 18 and 18, so none passes 1,100;
+       chain 0 grows to 158.
+     - ``make check_scan`` on the ECO's netlist and its chain report.
+   * - R60
+     - Taking all fill out and filling again would count every fill cell as
+       removed and added in the frozen check.
+     - medium
+     - Only the fill under the new cells is taken out, and the targets count
+       cells other than fill.
+     - The frozen check of the ECO's sign-off.
+   * - R61
+     - The plan chose clock leaves by slew only, while a new pin on a leaf
+       delays every flop on it and can break the 26 ps of hold at ff.
+     - medium
+     - Leaves are chosen by slew and by the hold slack of their flops, with a
+       clock buffer where a leaf has no room, and hold at ff is read after
+       placement.
+     - Sign-off hold at ff on the ECO's layout.
+   * - R62
+     - The plan did not cover the IHP reference, which must come from the same
+       RTL.
+     - medium
+     - The IHP reference of release 1.3 is synthesized from the patched RTL and
+       timed at its slow corner, and the stream comparison uses it.
+     - ``make eco_sta_ihp`` and ``make check_streams`` on the ECO's netlist.
+   * - R63
+     - Figures were off: 97 of the 98 flops are behind gates, full-load power
+       rises by about 0.18 mW, and the synthesis slack left out sign-off's 5%
+       derate.
+     - low
+     - Corrected, and the ECO's synthesis now takes 1.0 ns of uncertainty, which
+       covers the derate.
+     - The power check on the ECO's netlist and sign-off setup at ss.
+   * - R64
+     - Paths from the reset pins are bounded by a whole cycle, so a control
+       reset anywhere in the start cycle, not only at its end, can mix the
+       budget copy.
+     - low
+     - Reworded to a control reset during the start cycle.
+     - None.
+   * - R65
+     - The interface said the field ends when its last pixel enters the FIFO,
+       one cycle ambiguous, and had no row for a read of OVERRUN at the edge at
+       which it is set.
+     - low
+     - The end is the first cycle with the last pixel in the FIFO, and the row
+       is added.
+     - None beyond the FIELD_CYCLES check.
 
 Two smaller corrections were made without a number. The core at 46% was
 3.54 mm² (2.38 x 1.49 mm) for the first synthesis (3.50 mm² for the frozen

@@ -249,7 +249,7 @@ tells which field that is.
 
 FIELD_CYCLES, FIELD_BUDGET and OVERRUN are new in release 1.3. Release 1.2
 reads 0 at their addresses. A field starts in the first core cycle in which
-FIELD_ACTIVE is 1 and ends in the cycle in which its last pixel enters the
+FIELD_ACTIVE is 1 and ends in the first cycle in which its last pixel is in the
 output FIFO, the last in which FIELD_ACTIVE is 1. The running count of a field
 is 1 in its start cycle and grows by one in each later cycle of the field, up to
 0xFFFFFF. When the field ends, FIELD_CYCLES takes the count of its end cycle,
@@ -262,29 +262,33 @@ field's last pixel is first offered on ``m_out`` (``m_out_tvalid`` high),
 provided that no earlier pixel is still waiting in the output FIFO. That holds
 whenever ``m_out_tready`` has been high in every cycle since the field's first
 pixel was offered. The length is then the number of cycles from the rise of
-``mv_ready`` to the first offer of the last pixel, both counted. For example, a
+``mv_ready`` to the first offer of the last pixel, both counted. After cycles
+with ``m_out_tready`` low, that count is at least the length and at most the
+length plus the number of those cycles. ``mv_ready`` rises in the cycle after
+the start whether or not a vector is offered. For example, a
 field whose ``mv_ready`` rises in cycle 100 and whose last pixel is first
 offered in cycle 5,099 has a length of 5,000, with its start in cycle 99 and
 its end in cycle 5,098.
 
 A field uses the budget that FIELD_BUDGET holds in its start cycle. It passes
-its budget in the cycle in which its running count becomes the budget plus
-one, so a budget of 0 is passed in the start cycle of every field, and one of
+its budget in the cycle of the field in which its running count becomes the
+budget plus one, so a budget of 0 is passed in the start cycle of every field, and one of
 0xFFFFFF is never passed because the count saturates. OVERRUN is set at the
 ``ctl_clk`` edge that ends that cycle, or at the next core edge when that is
 not a ``ctl_clk`` edge. It therefore holds 1 from the first or the second core
 cycle after the pass. It then stays set until software writes 1 to bit 0. A write of 0 leaves
 it. A field that ends in the cycle in which it passes its budget sets OVERRUN
-and leaves a FIELD_CYCLES of its budget plus one.
+and leaves a FIELD_CYCLES of its budget plus one. A field whose length equals
+its budget never sets OVERRUN.
 
 A core reset alone clears FIELD_CYCLES and drops the running count with the
 field in progress. FIELD_BUDGET and OVERRUN keep their values. A control reset
 alone returns FIELD_BUDGET to 1,250,000 and OVERRUN to 0, and keeps
 FIELD_CYCLES and the running count. The field in progress keeps the budget that
 it took at its start. A field that passes its budget while the control domain
-is in reset does not set OVERRUN. If a control reset asserts at the edge that
-ends a field's start cycle, the budget that the field takes may mix old and
-default bits, so only whether that field sets OVERRUN is affected.
+is in reset does not set OVERRUN. If a control reset asserts during a field's
+start cycle, the budget that the field takes may mix old and default bits, so
+only whether that field sets OVERRUN is affected.
 
 Coefficient words have no reset value. An access to a coefficient word waits
 until no field is active, so its response can take as long as the rest of the
@@ -356,7 +360,13 @@ Where requests meet
      - the field uses the value held in its start cycle: a write accepted at the edge that begins that cycle is used by the field, and one accepted at the edge that ends it, or later, from the next field start on
    * - a read of FIELD_CYCLES accepted at the edge that ends a field's end cycle
      - the read returns the length of the field before; a read accepted at any later edge returns the new length
+   * - a read of OVERRUN accepted at the edge at which a pass sets it
+     - the read returns the value before the pass; a read accepted at any later edge returns 1
    * - a field that ends in the cycle in which it passes its budget
      - OVERRUN is set and FIELD_CYCLES is the budget plus one
+   * - a core reset that asserts in the cycle of a pass or in the cycle after
+     - the order is free: OVERRUN may or may not be set by that pass
+   * - a read of FIELD_CYCLES accepted as a core reset asserts
+     - the read returns the old length or 0
    * - ``m_out_tready`` low
      - the pipeline fills the 16-entry output FIFO and the front end stops issuing; no pixel is lost

@@ -260,21 +260,33 @@ it is still running. The registers are FIELD_CYCLES, FIELD_BUDGET and OVERRUN
 
 A field starts in the cycle in which the sequencer's ``fld_start`` is high,
 which is the first cycle with FIELD_ACTIVE set, and ends in the cycle in which
-``out_field_done`` is high, the last cycle with FIELD_ACTIVE set. A start and an
-end never fall in one cycle, because a field can start only while none is
-active. At the ports the start cycle is one cycle before ``mv_ready`` rises for
-the field's first vector, since the vector intake opens the link in the cycle
-after the start. The end cycle is one cycle before the last pixel is offered on
+``out_field_done`` is high, the last cycle with FIELD_ACTIVE set and the first
+in which the field's last pixel is in the output FIFO. A start and an end never
+fall in one cycle, because a field can start only while none is active.
+
+At the ports the start cycle is one cycle before ``mv_ready`` rises for the
+field's first vector. The vector intake opens the link in the cycle after the
+start whether or not a vector is offered, because the sequencer starts a field
+only with every root gate open, and a field keeps them open (Idle and clock
+gating). The end cycle is one cycle before the last pixel is offered on
 ``m_out``, when the output FIFO holds no earlier pixel, because the FIFO takes
 the pixel at the end of the cycle before ``out_field_done`` and the stream
 register offers it a cycle after that. The testbench checks FIELD_CYCLES from
-these two port events.
+these two port events. While ``m_out_tready`` has been high in every cycle since
+the field's first pixel was offered, the FIFO is empty ahead of the last pixel
+and the port length equals FIELD_CYCLES. After cycles with ``m_out_tready`` low
+the last pixel can wait behind earlier ones, and the port length is then at
+least FIELD_CYCLES and at most FIELD_CYCLES plus the number of those cycles.
 
 A unit of its own, the field timer, holds the new registers. Its core half runs
-on the output group's gated clock. That gate is open from the cycle before a
-field starts (the sequencer waits for it) until at least three cycles after the
-field ends, so every change of the core half falls in a cycle with the gate
-open. The control half runs on ``ctl_clk``, as the configuration registers do.
+on the output group's gated clock. The output group's enable includes the
+active flag and the start condition, with the hang-over of three cycles, so the
+gate is open from before a field starts until at least three cycles after it
+ends, and every change of the core half falls in a cycle with the gate open.
+The control half runs on the ungated ``ctl_clk``, as the configuration
+registers do, and not on the control domain's gate, which only AXI4-Lite
+activity opens, because a pass must reach OVERRUN while software is not
+accessing the block.
 
 * The running count of a field is 1 in its start cycle and then grows by one
   each cycle, saturating at 0xFFFFFF. The core half keeps the count of the cycle
@@ -284,10 +296,13 @@ open. The control half runs on ``ctl_clk``, as the configuration registers do.
 * The field takes the value of FIELD_BUDGET in its start cycle, directly from
   the control register in that cycle and from its own copy, taken at the end of
   that cycle, afterwards.
-* The field passes its budget in the cycle in which the count of the cycle
-  before equals the budget and is not 0xFFFFFF. This is the cycle in which the
-  running count becomes the budget plus one. A budget of 0 is therefore passed
-  in the start cycle, and 0xFFFFFF never.
+* The field passes its budget in the cycle of the field (FIELD_ACTIVE set) in
+  which the count of the cycle before equals the budget and is not 0xFFFFFF.
+  This is the cycle in which the running count becomes the budget plus one. A
+  budget of 0 is therefore passed in the start cycle, and 0xFFFFFF never. After
+  the end, the count and the budget copy keep their values, and no pass is
+  taken from them, so a field whose length equals its budget never sets
+  OVERRUN.
 * The pass crosses to the control domain as a pulse of two core cycles (the
   pass itself and a register of it), so exactly one ``ctl_clk`` edge sees it,
   since every other core edge is a ``ctl_clk`` edge. OVERRUN is set at that
@@ -306,10 +321,15 @@ in the control domain, keep their values. A control reset alone returns
 FIELD_BUDGET to 1,250,000 and OVERRUN to 0 and leaves the core half alone, so
 the running field keeps its count and its budget. A pass while the control
 domain is in reset is lost. The budget is copied from the other domain without
-the staging that protects the geometry (Field sequence), so a control reset
-that asserts at the edge of the copy can give one field a budget that mixes old
-and default bits. Only whether that field sets OVERRUN can then be wrong, and
-software that resets the control domain sets the budget again anyway.
+the staging that protects the geometry (Field sequence), and paths from the
+reset pins are bounded by a whole cycle, so a control reset that asserts during
+a field's start cycle can give that field a budget that mixes old and default
+bits. Only whether that field sets OVERRUN can then be wrong, and software that
+resets the control domain sets the budget again anyway. A core reset that
+asserts in the cycle of a pass or the cycle after can clear the pass register
+before the ``ctl_clk`` edge that would take it, so such a pass may or may not
+set OVERRUN, and a read of FIELD_CYCLES accepted as a core reset asserts
+returns the old length or 0.
 
 Pipeline
 --------
@@ -874,7 +894,9 @@ root clock gates sit next to the core clock's entry, one for each unit group:
 intake (vector and window intakes), front end (blend and addressing), back end
 (queue reads, interpolation, coefficients, filter) and output. The sequencer
 closes a group's gate when the group has no work, a few cycles after its last
-activity. The sequencer, the gate enables and each port's ready and capture
+activity. Every group has work from the cycle in which a field's start
+condition holds until the field ends, so all four gates are open throughout a
+field and for at least three cycles after it. The sequencer, the gate enables and each port's ready and capture
 registers stay off the root gates. A ready is low while its group is gated,
 and a valid on any input or a pending coefficient access opens the gates.
 The control domain has its own gate, opened by AXI4-Lite activity.
@@ -1740,9 +1762,14 @@ unit's read word into the D input of the 24 low read data flops. In the cycle
 in which the read data register loads a register's value, release 1.2's D
 input carries 0 at the three new addresses, so the OR gives the patched
 function, and the equivalence check proves it against the patched synthesis.
-That netlist has 310 cells, 98 of them flops, and 3,686 um2, or about 4,300
+That netlist has 309 cells, 98 of them flops, and 3,690 um2, or about 4,300
 um2 once the flops are swapped for their scan twins, about 0.9% of release
 1.2's 504,142 um2 of standard cells.
+
+The IHP reference is synthesized from the same patched RTL (``make
+eco_synth_ihp``), and its post-synthesis timing at its slow corner is checked
+as release 1.2's is (``make eco_sta_ihp``). It meets 75 MHz with 4.502 ns of
+slack, against 4.657 ns for release 1.2, on a path outside the new unit.
 
 .. list-table:: Registers of the field timer
    :header-rows: 1
@@ -1787,22 +1814,26 @@ Clocks and idle power
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every core register of the unit sits below the output group's root gate, which
-is closed in idle, and 96 of the 98 flops are also behind an inferred gate or
-the root gate, so the share of flops behind gates stays at 98.3%. In idle only
-OVERRUN and the clock pins of the two inferred gates on ``ctl_clk`` toggle.
-From release 1.2's census (about 1.6 uW for each flop's clock pin at 75 MHz
-with the workload's gating) that is about 3 uW at 37.5 MHz, against release
-1.2's idle power of 2.30 mW. At full load the count and the budget copy clock
-in every cycle of a field, which with the gates' own clock pins comes to about
-0.12 mW, and the counter's data about 0.02 mW more, so full-load power should
-rise by about 0.15 mW (0.3%) and the idle share stay at 4.0%.
+is closed in idle, and FIELD_BUDGET is behind an inferred gate, so 97 of the 98
+flops are behind gates and the share stays at 98.3%. In idle only OVERRUN and
+the clock pins of the two inferred gates on ``ctl_clk`` toggle. From release
+1.2's census (about 1.6 uW for each flop's clock pin at 75 MHz with the
+workload's gating) that is about 3 uW at 37.5 MHz, against release 1.2's idle
+power of 2.30 mW. At full load the count, the budget copy and the pass register
+clock in every cycle of a field. At about 3 uW for a flop clocked in every
+cycle, that and the gates' own clock pins come to about 0.16 mW, and the
+counter's data about 0.02 mW more, so full-load power should rise by about
+0.18 mW (0.3%) and the idle share stay at 4.0%.
 
 In the ECO, the gates and flops of the core half are hung on leaf nets of the
 output group's tree, and those of the control half on leaf nets of the
 ``ctl_clk`` tree, near where they are placed. Release 1.2's worst clock-pin
-slew at tt is 149.5 ps against the 150 ps limit, so the script takes leaves
-whose slew leaves room for the new pins, and adds a clock buffer rather than
-load a leaf past that.
+slew at tt is 149.5 ps against the 150 ps limit, and its worst hold slack at ff
+is 26 ps. A new pin on a leaf net slows its slew and delays the clock of every
+flop on it, which eats hold slack of the paths that those flops capture. The
+script therefore takes leaves whose slew leaves room for the new pins and whose
+flops have hold slack to spare, and adds a clock buffer rather than load a leaf
+past that. Hold at ff is read again after placement, before routing.
 
 Timing
 ~~~~~~
@@ -1810,9 +1841,11 @@ Timing
 The longest new path is the increment of the running count, which starts at
 the sequencer's start flop. That flop stands in the west half of the core,
 about 900 um from the register port, so the unit's synthesis takes 3 ns for
-its clock-to-output and wire. The 24-bit increment is a ripple chain of about
-20 cells, and the path ends at FIELD_CYCLES with 0.82 ns of slack in
-synthesis at ss with the 0.4 ns uncertainty, and 1.78 ns by synthesis's
+its clock-to-output and wire. Sign-off derates every delay by 5%, which on a
+path of about 12 ns is 0.6 ns, so synthesis takes 1.0 ns of uncertainty, the
+0.4 ns setup uncertainty and that derate. The 24-bit increment is a ripple
+chain of about 20 cells, and the path ends at FIELD_CYCLES with 0.50 ns of
+slack in synthesis at ss under those margins, and 1.68 ns by synthesis's
 estimate of the layout. The 24-bit compare of the pass runs in parallel and is
 shorter. The paths between the domains are the budget into the core copy
 (from ``ctl_clk`` to ``clk``), the pass into OVERRUN and FIELD_CYCLES into the
@@ -1831,13 +1864,16 @@ end-of-field flop next to it, and from the start flop far to the west. The
 script places each new cell at the centre of the pins that it connects to and
 legalizes only the new cells, every cell of release 1.2 held in place, so the
 unit lands in the north strip beside the register port, where the 33% layout
-leaves free sites. Fill is taken out before and put back after.
+leaves free sites. Only the fill cells under the new cells are taken out, and
+fill is put back in the gaps that remain, so every other fill cell of release
+1.2 stays where it was.
 
 The new flops become scan flops. The 25 flops of ``ctl_clk`` join chain 0,
-which holds 133, and the 73 flops of ``clk`` are shared between the ``clk``
-chains that pass nearest, so that no chain grows much past 1,100 flops. Each
-group is inserted between two neighbouring flops of its chain, in the order of
-their places.
+which then holds 158, and the 73 flops of ``clk`` are shared between at least
+four of the ``clk`` chains that pass nearest. The chains hold 1,079 and 1,080
+flops, so four chains taking 19, 18, 18 and 18 keep each at or below 1,100.
+Each group is inserted between two neighbouring flops of its chain, in the
+order of their places.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1853,10 +1889,13 @@ targets in the ECO's sign-off configuration:
      - target
      - reason
    * - cells added
-     - at most 400
-     - 309 of the unit's netlist (its tie cell is dropped) and up to about 90
+     - at most 400, fill not counted
+     - 308 of the unit's netlist (its tie cell is dropped) and up to about 90
        hold, clock and repair buffers
-   * - cells removed, resized or moved
+   * - cells removed
+     - fill cells under the new cells only
+     - about 4,300 um2 of fill, some 700 cells, give way to the new cells
+   * - cells resized or moved
      - 0
      - no cell of release 1.2 is touched
    * - nets rerouted
