@@ -352,6 +352,10 @@ CHECK_TIMING_SPEF ?=
 CHECK_STAGE ?= 7_cts
 CHECK_CHAINS ?= $(REPORTS)/scan_chains.txt
 CHECK_BENCH ?= tests/tb/frc_tb.f
+CHECK_DESIGN ?= designs/frc.json
+CHECK_HARNESS ?=
+CHECK_FLOW ?= $(FLOW_DIR)
+CHECK_IHP ?= $(IHP_DIR)/frc.v
 spef_option = $(if $(1),--spef $(1))
 
 .PHONY: checks check_faults check_xstates check_xstates_fault check_streams check_streams_fault check_scan \
@@ -365,7 +369,8 @@ check_faults: check_xstates_fault check_streams_fault check_resets_fault check_s
 # Four-state reset check on the RTL
 
 check_xstates:
-	python3 scripts/check_xstates.py --out $(CHECKS)/xstates
+	python3 scripts/check_xstates.py --design $(CHECK_DESIGN) $(if $(CHECK_HARNESS),--harness $(CHECK_HARNESS)) \
+		--out $(CHECKS)/xstates
 
 check_xstates_fault:
 	mkdir -p $(CHECKS)
@@ -378,8 +383,8 @@ check_xstates_fault:
 
 # Workload output stream on the sky130 netlist against the IHP reference
 
-check_streams: $(IHP_DIR)/frc.v
-	python3 scripts/check_streams.py --sky130 $(CHECK_NETLIST) --ihp $(IHP_DIR)/frc.v --bench $(CHECK_BENCH) \
+check_streams: $(CHECK_IHP)
+	python3 scripts/check_streams.py --sky130 $(CHECK_NETLIST) --ihp $(CHECK_IHP) --bench $(CHECK_BENCH) \
 		--out $(CHECKS)/streams
 
 check_streams_fault: $(IHP_DIR)/frc.v
@@ -445,7 +450,7 @@ check_power_fault:
 # its routed parasitics at ss_100C_1v60
 
 check_port_clocks:
-	python3 scripts/check_port_clocks.py $(CHECK_STAGE) --flow $(FLOW_DIR) $(call spef_option,$(CHECK_TIMING_SPEF)) \
+	python3 scripts/check_port_clocks.py $(CHECK_STAGE) --flow $(CHECK_FLOW) $(call spef_option,$(CHECK_TIMING_SPEF)) \
 		--out $(CHECKS)/port_clocks
 
 check_port_clocks_fault:
