@@ -17,6 +17,9 @@ reference = $(SYNTH) ref --top frc --remove-port scan_out $(foreach lib,$(3),--l
 # Layout step: $(call layout_step,SCRIPT,LOG), with the hook sourced after each step's constraints
 layout_step = FLOW_HOOK=tools/pnr_hook.tcl $(PNR) -exit $(1) > $(2) 2>&1
 
+# Layout stage of the ECO on release 1.2's layout, whose hook adds the ECO's procedures: $(call eco_layout_step,SCRIPT,LOG)
+eco_layout_step = FLOW_HOOK=tools/pnr_eco_hook.tcl $(PNR) -exit $(1) > $(2) 2>&1
+
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED,LOG)
 simulate = $(SIM) sim --threads 4 -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
