@@ -598,3 +598,65 @@ $(STAMPS)/eco_netlist.sha: FORCE $(KIT_VIEWS)/done $(ECO_SRC)/done
 $(ECO_NETLIST_DIR)/frc_field_timer_eco.v: $(STAMPS)/eco_netlist.sha
 	mkdir -p $(ECO_NETLIST_DIR)
 	$(call synthesize_eco,$(ECO_NETLIST_DIR),$(KIT_VIEWS),eco/frc_field_timer_eco.sdc,$(ECO_NETLIST_RTL))
+
+# ----------------------------------------------------------------------------------------------------------
+# Release 1.3's layout: the field timer's ECO netlist added to release 1.2's routed layout by a stage of its own,
+# and the hand-off views of the result, written as release 1.2's are. The stage starts from release 1.2's
+# final database at the routed utilization, so its targets run in that variant.
+
+ECO_BASE := $(BUILD)/flow/utilization_$(ROUTED_UTILIZATION)/gates
+ECO_LAYOUT := $(ECO_BASE)/eco
+ECO_FINAL := $(ECO_LAYOUT)/final
+ECO_REPORTS := $(ECO_LAYOUT)/reports
+ECO_STAMPS := $(ECO_LAYOUT)/stamps
+ECO_TARGETS := eco_layout eco_final eco_timing_models eco_gds eco_picture eco_views eco_check_scan eco_check_scan_fault
+
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(FLOW_DIR),$(ECO_BASE))
+
+$(ECO_LAYOUT)/field_timer_cells.tcl: $(ECO_NETLIST_DIR)/frc_field_timer_eco.v scripts/eco_cells.py
+	mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_cells.py $< $@
+
+eco_layout: $(ECO_LAYOUT)/13_field_eco.odb
+$(ECO_STAMPS)/eco_layout.sha: FORCE $(FINAL)/frc.def $(ECO_LAYOUT)/field_timer_cells.tcl
+	$(call stamp,eco_layout,flow/field_eco.tcl flow/scan_cells.tcl flow/extract.tcl tools/pnr_eco_hook.tcl $(LAYOUT_TREES) \
+		$(FINAL)/frc.odb $(ECO_LAYOUT)/field_timer_cells.tcl,$(ECO_STAMPS))
+$(ECO_LAYOUT)/13_field_eco.odb: $(ECO_STAMPS)/eco_layout.sha
+	FLOW_RESULTS=$(ECO_LAYOUT) FLOW_REPORTS=$(ECO_REPORTS) FLOW_ECO_START=$(FLOW_DIR) \
+		FLOW_ECO_CELLS=$(ECO_LAYOUT)/field_timer_cells.tcl $(call eco_layout_step,flow/field_eco.tcl,$(ECO_REPORTS)/13_field_eco.log)
+
+# The final step keeps its own names for its log and reports.
+eco_final: $(ECO_FINAL)/frc.def
+$(ECO_STAMPS)/eco_final.sha: FORCE $(ECO_LAYOUT)/13_field_eco.odb
+	$(call stamp,eco_final,flow/final.tcl flow/extract.tcl $(LAYOUT_TREES) $(ECO_LAYOUT)/13_field_eco.odb,$(ECO_STAMPS))
+$(ECO_FINAL)/frc.def: $(ECO_STAMPS)/eco_final.sha
+	mkdir -p $(ECO_FINAL)
+	FLOW_RESULTS=$(ECO_LAYOUT) FLOW_REPORTS=$(ECO_REPORTS) FLOW_FINAL_SOURCE=$(ECO_LAYOUT)/13_field_eco.odb \
+		$(call layout_step,flow/final.tcl,$(ECO_REPORTS)/12_final.log)
+
+eco_timing_models: $(foreach corner,$(TIMING_CORNERS),$(ECO_FINAL)/frc_$(corner).lib)
+$(ECO_FINAL)/frc_%.lib: $(ECO_FINAL)/frc.def flow/timing_model.tcl
+	FLOW_RESULTS=$(ECO_LAYOUT) FLOW_CORNER=$* $(call layout_step,flow/timing_model.tcl,$(ECO_REPORTS)/timing_model_$*.log)
+
+eco_gds: $(ECO_FINAL)/frc.gds
+$(ECO_FINAL)/frc.gds: $(ECO_FINAL)/frc.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py $(ECO_FINAL)/frc.def $@ > $(ECO_REPORTS)/gds.log 2>&1
+
+eco_picture: $(ECO_FINAL)/frc_routed.png
+$(ECO_FINAL)/frc_routed.png: $(ECO_FINAL)/frc.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/frc.def PICTURE_PNG=$@ \
+		openroad -no_splash -threads 8 -exit flow/picture.tcl > $(ECO_REPORTS)/routed_picture.log 2>&1
+
+eco_views: eco_final eco_timing_models eco_gds eco_picture
+
+# Scan shift through the ECO's chains, and the same on a cut chain, which must fail
+eco_check_scan eco_check_scan_fault: eco_final
+	$(MAKE) $(patsubst eco_%,%,$@) CHECK_NETLIST=$(ECO_FINAL)/frc.v CHECK_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
+		CHECKS=$(BUILD)/checks/eco
+
+else
+$(ECO_TARGETS):
+	$(MAKE) UTILIZATION=$(ROUTED_UTILIZATION) GATES=1 $@
+endif
