@@ -178,7 +178,7 @@ def scan_twins(script):
 
 
 def trace_chains(design):
-    """Follows each scan_out port back to its scan_in through SCD pins, buffers and inverter-free nets."""
+    """Follows each scan_out port back to its scan_in through SCD pins, buffers, delay cells and inverters."""
     drivers = {}
     loads = defaultdict(list)
     for net, members in design["nets"].items():
@@ -204,7 +204,8 @@ def trace_chains(design):
             if net not in drivers:
                 return None
             comp, pin, master = drivers[net]
-            if re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master):
+            # Repair and hold buffering of a routed layout adds buffers, delay cells and inverter pairs.
+            if re.search(r"__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|inv|clkinv)", master):
                 net = net_of.get((comp, "A"))
                 continue
             return ("cell", comp, pin, master)
