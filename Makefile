@@ -547,7 +547,7 @@ RTL_IHP_ECO := $(call design_files,designs/frc_ihp_eco.json)
 ECO_SYNTH_DIR := $(BUILD)/synth/sky130_eco
 ECO_IHP_DIR := $(BUILD)/synth/ihp_eco
 
-.PHONY: eco_src eco_synth eco_synth_ihp eco_sta_ihp eco_netlist
+.PHONY: eco_src eco_synth eco_synth_ihp eco_sta_ihp eco_netlist eco_check_xstates
 
 eco_src: $(ECO_SRC)/done
 $(STAMPS)/eco_src.sha: FORCE
@@ -588,6 +588,11 @@ $(ECO_IHP_DIR)/timing.txt: $(STAMPS)/sta_ihp_eco.sha
 		{ echo "IHP post-synthesis setup of the patched RTL is not met at slow_1p08V_125C"; exit 1; }
 	mv $@.new $@
 
+# The four-state reset check on the patched RTL and harness
+eco_check_xstates: eco_src
+	$(MAKE) check_xstates CHECKS=$(BUILD)/checks/eco CHECK_DESIGN=designs/frc_eco.json \
+		CHECK_HARNESS=$(ECO_SRC)/tests/xcheck/frc_xcheck_tb.sv
+
 # The field timer with its glue, synthesized alone as the cells that the ECO adds to release 1.2's netlist
 ECO_NETLIST_DIR := $(BUILD)/eco/netlist
 ECO_NETLIST_RTL := $(ECO_SRC)/rtl/frc_field_timer.sv eco/frc_field_timer_eco.sv
@@ -609,7 +614,8 @@ ECO_LAYOUT := $(ECO_BASE)/eco
 ECO_FINAL := $(ECO_LAYOUT)/final
 ECO_REPORTS := $(ECO_LAYOUT)/reports
 ECO_STAMPS := $(ECO_LAYOUT)/stamps
-ECO_TARGETS := eco_layout eco_final eco_timing_models eco_gds eco_picture eco_views eco_check_scan eco_check_scan_fault
+ECO_TARGETS := eco_layout eco_final eco_timing_models eco_gds eco_picture eco_views eco_check_scan eco_check_scan_fault \
+               eco_checks eco_check_floorplan eco_check_floorplan_fault
 
 .PHONY: $(ECO_TARGETS)
 
@@ -655,6 +661,31 @@ eco_views: eco_final eco_timing_models eco_gds eco_picture
 eco_check_scan eco_check_scan_fault: eco_final
 	$(MAKE) $(patsubst eco_%,%,$@) CHECK_NETLIST=$(ECO_FINAL)/frc.v CHECK_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
 		CHECKS=$(BUILD)/checks/eco
+
+# The own checks on the ECO's routed netlist, with the patched testbench and harness and the IHP reference of the
+# patched RTL. The floorplan check reads the routed DEF, whose chains run through the layout's buffers.
+ECO_CHECK_VARIABLES = CHECKS=$(BUILD)/checks/eco CHECK_NETLIST=$(ECO_FINAL)/frc.v CHECK_DB=$(ECO_FINAL)/frc.odb \
+	CHECK_POWER_SPEF=$(ECO_FINAL)/frc_tt_025C_1v80.spef CHECK_STAGE=final/frc CHECK_FLOW=$(ECO_LAYOUT) \
+	CHECK_TIMING_SPEF=$(ECO_FINAL)/frc_ss_100C_1v60.spef CHECK_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
+	CHECK_BENCH=$(ECO_SRC)/tests/tb/frc_tb.f CHECK_IHP=$(ECO_IHP_DIR)/frc.v CHECK_DESIGN=designs/frc_eco.json \
+	CHECK_HARNESS=$(ECO_SRC)/tests/xcheck/frc_xcheck_tb.sv
+ECO_FLOORPLAN_OPTIONS = --netlist $(FROZEN_NETLIST) --floorplan-script flow/floorplan.tcl \
+	--layout-scripts flow/detail_place.tcl flow/global_place.tcl flow/timing.tcl
+
+eco_checks: eco_views eco_src
+	$(MAKE) -k $(ECO_CHECK_VARIABLES) check_xstates check_streams check_resets check_scan check_power check_port_clocks
+	$(MAKE) eco_check_floorplan
+
+eco_check_floorplan: eco_final $(FROZEN_NETLIST) scripts/check_floorplan.py signoff/pending
+	python3 scripts/check_floorplan.py $(ECO_FINAL)/frc.def $(ECO_FLOORPLAN_OPTIONS) --pending signoff/pending
+
+eco_check_floorplan_fault: eco_final $(FROZEN_NETLIST) scripts/check_floorplan.py scripts/damage_def.py
+	python3 scripts/damage_def.py $(ECO_FINAL)/frc.def $(ECO_LAYOUT)/damaged_rotated.def --rotate u_ram_cur_y.u_macro
+	if python3 scripts/check_floorplan.py $(ECO_LAYOUT)/damaged_rotated.def $(ECO_FLOORPLAN_OPTIONS); then \
+		echo "check_floorplan passed a rotated macro in the ECO's layout"; exit 1; \
+	else \
+		echo "check_floorplan refused the rotated macro in the ECO's layout, as it must"; \
+	fi
 
 else
 $(ECO_TARGETS):
