@@ -1898,12 +1898,14 @@ targets in the ECO's sign-off configuration:
    * - cells resized or moved
      - 0
      - no cell of release 1.2 is touched
-   * - nets rerouted
+   * - nets of release 1.2 rerouted
      - at most 300
      - about 95 existing nets gain or lose a pin (52 port and register
        outputs, 24 read data inputs, clock leaves, ``scan_en``, the broken
        chain links), plus neighbours that the router rips up
 
-The other bars are release 1.2's: every sign-off check at every corner, and
+Sign-off's figure of rerouted nets also counts every new net, so its goal in
+the ECO's configuration is 700, the 300 nets of release 1.2 and up to 400 new
+ones, and the stage's own log gives both parts. The other bars are release 1.2's: every sign-off check at every corner, and
 the project's own checks on the ECO's routed netlist (scan, four-state reset,
 reset runs, port clocks, power and floorplan).

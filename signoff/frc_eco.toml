@@ -67,3 +67,21 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb",
          "s_cur_tlast", "s_prv_tlast"]
 reason = "Register addresses are word addresses and every write is a full word, and the block counts beats from the geometry instead of reading tlast (Pileus-FRC specification, Window streams; Pileus-FRC interface, Ports)."
+
+# The ECO's own targets (Pileus-FRC specification, Release 1.3: the field timing ECO, ECO targets)
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Sign-off counts the new nets among the rerouted ones: 300 of release 1.2's and up to 400 new.
+[[goal]]
+figure = "nets_rerouted"
+max = 700
