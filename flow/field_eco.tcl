@@ -167,6 +167,20 @@ proc nearest {branches place} {
     return $chosen
 }
 
+# Release 1.2's nets whose wires differ from the start, other than those whose pins changed
+proc moved_nets {} {
+    global block wires touched
+    set names [lsort -unique $touched]
+    set count 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $wires $name] && [lsearch -sorted -exact $names $name] < 0 && [dict get $wires $name] ne [wire_key $net]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set touched {}
 proc attach {iterm net} {
     global touched
@@ -271,7 +285,14 @@ foreach entry $eco_ports {
         if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
             error "port $name has no buffer of its own"
         }
-        dict set port_nets $port [[[[lindex $loads 0] getInst] findITerm X] getNet]
+        # Release 1.2 has hold buffers behind most of these ports, and the new pins go behind them too.
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+        while {[llength [set loads [$net getITerms]]] == 2 && [llength [$net getBTerms]] == 0} {
+            set load [lindex [lmap iterm $loads {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}] 0]
+            if {![is_buffer [$load getInst]]} break
+            set net [[[$load getInst] findITerm X] getNet]
+        }
+        dict set port_nets $port $net
     } elseif {[regexp {^rdata_d_before\[(\d+)\]$} $port -> bit]} {
         set inst [flop "u_regs.s_axil_rdata\[$bit\]"]
         dict set rdata_flops $bit $inst
@@ -536,6 +557,62 @@ foreach name [lsort -command {apply {{a b} {
     puts [format "%s: %d flops within %.1f um, %.1f um before" $name [llength $flops] [span $flops] $before]
 }
 
+# Logic after the groups
+# The groups pull their flops up to some 120 um from the logic that they read and feed, so the logic is placed
+# again with the flops and gates held, and a driver whose estimated slew breaks the limit takes the next size
+# of its cell. Both save repair buffers on routed wires.
+set logic [lmap inst $new_cells {expr {[$inst findITerm SCD] eq "NULL" && $inst ni $clock_gates ? $inst : [continue]}}]
+set held {}
+foreach inst $new_cells {
+    if {$inst ni $logic} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+locked {
+    place_added_cells 0.7
+    detailed_placement
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts [format "logic placed again: %d cells, new cells within %.1f um" [llength $logic] [span $new_cells]]
+
+proc stronger {master} {
+    global db
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+        return ""
+    }
+    foreach next {1 2 4 8 16} {
+        if {$next > $size && [$db findMaster $stem$next] ne "NULL"} {
+            return $stem$next
+        }
+    }
+    return ""
+}
+# Placement estimates read these wires far shorter than routed, so the sizing aims at 0.4 ns.
+set_max_transition 0.4 [current_design]
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -digits 4}
+    set grown {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set pins [get_pins -quiet $pin]
+        if {![llength $pins]} continue
+        set source [driver [$block findNet [get_full_name [get_nets -of_objects $pins]]]]
+        if {$source eq "" || [set inst [$source getInst]] ni $new_cells || $inst in $clock_gates || $inst in $grown} continue
+        set master [stronger [[$inst getMaster] getName]]
+        if {$master ne ""} {
+            $inst swapMaster [$db findMaster $master]
+            lappend grown $inst
+        }
+    }
+    if {![llength $grown]} break
+    place_only $grown [lmap inst $grown {center $inst}]
+    puts "sizing round $round: [llength $grown] new cells one size up"
+}
+set_max_transition 0.675 [current_design]
+
 # Resets and scan_en
 # Each pin takes the branch of its tree that has a pin nearest to it: the core's synchronized reset as the
 # core flops get it, the control domain's as u_regs gets it, and scan_en's buffer tree at the scan enables.
@@ -597,12 +674,13 @@ proc drive {inst loads} {
 # Leaves behind the new gates
 # Each gate drives a buffer at its flops, as the tree builder left release 1.2's inferred gates. Flops that the
 # legalizer could not gather within max_span (the sum of the sides of their box) get two buffers, split across
-# the longer side, and so on, which keeps the clock-pin slew at tt near 0.1 ns.
-set max_span 80
+# the longer side, and so on. A clkbuf_16 holds the clock-pin slew at tt near 0.1 ns over 160 um, so most
+# groups need one leaf.
+set max_span 160
 proc hang {flops input} {
     global max_span
     if {[span $flops] <= $max_span || [llength $flops] < 2} {
-        drive [clock_buffer sky130_fd_sc_hd__clkbuf_8 $input [mean_place $flops]] $flops
+        drive [clock_buffer sky130_fd_sc_hd__clkbuf_16 $input [mean_place $flops]] $flops
         return
     }
     set xs [lmap inst $flops {lindex [center $inst] 0}]
@@ -656,10 +734,15 @@ foreach iterm [dict get $clock_pins ctl_clk] {
     puts "ctl_clk: [[$iterm getInst] getName] on $name"
 }
 set gate_net [$block findNet [nearest [dict get $leaves gate] [mean_place $control_gates]]]
+# Only nets driven by a clock buffer of release 1.2's tree are taps. Behind one of its delay cells or on the
+# port's own wire, the new load made every register of ctl_clk 0.15 to 0.24 ns later at ss.
 set ctl_taps {}
 for {set net $gate_net} {[set source [driver $net]] ne "" && [is_buffer [$source getInst]]} {} {
     set net [[[$source getInst] findITerm A] getNet]
-    lappend ctl_taps $net
+    set source [driver $net]
+    if {$source ne "" && [string match *__clkbuf_* [[[$source getInst] getMaster] getName]]} {
+        lappend ctl_taps $net
+    }
 }
 set ctl_delay [clock_buffer sky130_fd_sc_hd__clkbuf_4 [lindex $ctl_taps 0] [mean_place $control_gates]]
 drive $ctl_delay $control_gates
@@ -712,11 +795,14 @@ proc branch_gap {inst pins target} {
     estimate_parasitics -placement
     expr {$target - [mean [latencies $pins ss]]}
 }
-proc best_cell {inst pins target} {
+proc best_cell {inst pins target {cells ""}} {
     global db tolerance ladder
+    if {$cells eq ""} {
+        set cells $ladder
+    }
     set best {}
     set short {}
-    foreach master $ladder {
+    foreach master $cells {
         $inst swapMaster [$db findMaster $master]
         set gap [branch_gap $inst $pins $target]
         if {![llength $best] || abs($gap) < abs([lindex $best 1])} {
@@ -734,7 +820,12 @@ proc best_cell {inst pins target} {
     puts [format "new clocks: %s %s, its flops %.3f ns ahead of their target" [$inst getName] [lindex $best 0] $gap]
     return $gap
 }
+
+# The control half's gates are clock pins, so their driver keeps to strong buffers, and delay cells go ahead of it.
+set strong {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set delays {}
+set ctl_delays {}
+set ctl_tap ""
 proc tune_branch {gated_target ungated_target control_target} {
     global delays tolerance ladder root trunk near_root flop_delay gated_core ungated_core ctl_delay gated_control
     if {[llength $delays]} {
@@ -750,22 +841,37 @@ proc tune_branch {gated_target ungated_target control_target} {
     }
     best_cell $flop_delay $ungated_core $ungated_target
 
-    global ctl_taps
-    set best {}
-    foreach tap $ctl_taps {
-        attach [$ctl_delay findITerm A] $tap
-        place_only [list $ctl_delay] [list [source_place $tap]]
-        set gap [best_cell $ctl_delay $gated_control $control_target]
-        if {![llength $best] || abs($gap) < abs([lindex $best 1])} {
-            set best [list $tap $gap]
+    global ctl_taps ctl_delays ctl_tap strong
+    if {$ctl_tap eq ""} {
+        set best {}
+        foreach tap $ctl_taps {
+            attach [$ctl_delay findITerm A] $tap
+            place_only [list $ctl_delay] [list [source_place $tap]]
+            set gap [best_cell $ctl_delay $gated_control $control_target $strong]
+            set late [expr {$gap < -$tolerance}]
+            if {![llength $best] || $late < [lindex $best 2] ||
+                    ($late == [lindex $best 2] && abs($gap) < abs([lindex $best 1]))} {
+                set best [list $tap $gap $late]
+            }
         }
+        set ctl_tap [lindex $best 0]
+        attach [$ctl_delay findITerm A] $ctl_tap
+        place_only [list $ctl_delay] [list [source_place $ctl_tap]]
     }
-    set tap [lindex $best 0]
-    attach [$ctl_delay findITerm A] $tap
-    place_only [list $ctl_delay] [list [source_place $tap]]
-    best_cell $ctl_delay $gated_control $control_target
-    puts [format "ctl_clk: %s on %s, which it makes %.3f ns later" [$ctl_delay getName] [$tap getName] \
-        [disturbance $tap $ctl_delay]]
+    if {[llength $ctl_delays]} {
+        set gap [best_cell [lindex $ctl_delays end] $gated_control $control_target]
+    } else {
+        set gap [best_cell $ctl_delay $gated_control $control_target $strong]
+    }
+    while {$gap > $tolerance && [llength $ctl_delays] < 4} {
+        set delay [clock_buffer [lindex $ladder 0] [[$ctl_delay findITerm A] getNet] [source_place $ctl_tap]]
+        attach [$ctl_delay findITerm A] [[$delay findITerm X] getNet]
+        lappend ctl_delays $delay
+        set gap [best_cell $delay $gated_control $control_target]
+    }
+    set head [expr {[llength $ctl_delays] ? [lindex $ctl_delays 0] : $ctl_delay}]
+    puts [format "ctl_clk: %s on %s behind %d delay cells, which makes the net %.3f ns later" [$ctl_delay getName] \
+        [$ctl_tap getName] [llength $ctl_delays] [disturbance $ctl_tap $head]]
 }
 
 # How much later the other loads of NET see the clock with INST on it, at ss on placement estimates
@@ -963,7 +1069,16 @@ foreach name $touched {
     }
 }
 puts "routing: $rewired nets of release 1.2 rewired, [llength $touched] nets with new pins in all"
-route_in_detail $reports/13_field_eco_drc.rpt 1200
+# Release 1.2's other signal nets give way last. Routed plainly, the new wires pushed some 180 of them aside.
+set standing {}
+foreach net [$block getNets] {
+    if {[dict exists $wires [$net getName]] && [lsearch -sorted -exact $touched [$net getName]] < 0
+            && [$net getSigType] ni {POWER GROUND}} {
+        lappend standing [$net getName]
+    }
+}
+route_around $reports/13_field_eco_drc.rpt 1200 $standing
+puts "routing: [moved_nets] other nets of release 1.2 moved"
 
 # The new clocks once routed
 # Placement estimates read release 1.2's routed tree about 0.2 ns earlier than extraction does, and the new
@@ -973,10 +1088,34 @@ set parasitics $::env(FLOW_RESULTS)/13_field_eco_parasitics
 file mkdir $parasitics
 extract_routed $rules_stem.max.calibre
 write_spef $parasitics/branch_ss_100C_1v60.spef
+extract_routed $rules_stem.min.calibre
+write_spef $parasitics/branch_ff_n40C_1v95.spef
 read_spef -corner ss $parasitics/branch_ss_100C_1v60.spef
+read_spef -corner ff $parasitics/branch_ff_n40C_1v95.spef
 set groups [list $gated_core $ungated_core $gated_control]
 set means [list [mean_clock_arrival clk ss] [mean_clock_arrival clk ss] [mean_clock_arrival ctl_clk ss]]
 set routed [lmap pins $groups {mean [latencies $pins ss]}]
+
+# Hold between the domains
+# The read data flops of ctl_clk capture FIELD_CYCLES of clk, and OVERRUN the pass, with ctl_clk up to 0.6 ns
+# late. Every new D input that is short of hold_target at ff, with setup to spare at ss, gets one delay cell
+# ahead of it here, where the repair would chain two or three small ones.
+proc pin_slack {pin check corner} {
+    set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay $check -corner $corner] 0]
+    get_property $path slack
+}
+set hold_target 0.1
+set hold_delay sky130_fd_sc_hd__dlygate4sd3_1
+set hold_inputs {}
+foreach inst [concat $new_flops [dict values $rdata_flops]] {
+    set pin "[$inst getName]/D"
+    set hold [pin_slack $pin min ff]
+    set setup [pin_slack $pin max ss]
+    if {$hold < $hold_target && $setup > 2.0} {
+        lappend hold_inputs $inst
+        puts [format "hold: %s has %.3f ns at ff and %.3f ns of setup at ss" $pin $hold $setup]
+    }
+}
 estimate_parasitics -placement
 set estimated [lmap pins $groups {mean [latencies $pins ss]}]
 puts [format "new clocks once routed: mean latency of clk %.3f ns and of ctl_clk %.3f ns, core half's gated flops\
@@ -984,6 +1123,19 @@ puts [format "new clocks once routed: mean latency of clk %.3f ns and of ctl_clk
 global_route -start_incremental
 set before [lmap inst $clock_buffers {list [[$inst getMaster] getName] [$inst getLocation]}]
 set mark [llength $touched]
+set hold_cells {}
+foreach inst $hold_inputs {
+    set input [$inst findITerm D]
+    set net [$input getNet]
+    set index [expr {[llength $hold_cells] + 1}]
+    set cell [odb::dbInst_create $block [$db findMaster $hold_delay] eco_hold_$index]
+    attach [$cell findITerm A] $net
+    attach $input [odb::dbNet_create $block eco_holdnet_$index]
+    attach [$cell findITerm X] [$input getNet]
+    place_only [list $cell] [list [center $inst]]
+    lappend hold_cells $cell
+}
+puts "hold: [llength $hold_cells] delay cells ahead of new D inputs"
 tune_branch {*}[lmap mean $means now $routed was $estimated {expr {$mean - ($now - $was)}}]
 global_route -end_incremental
 set rewire [lrange $touched $mark end]
@@ -1003,12 +1155,14 @@ foreach name [lsort -unique $rewire] {
         odb::dbWire_destroy $wire
     }
 }
-route_in_detail $reports/13_field_eco_branch_drc.rpt 600
+route_around $reports/13_field_eco_branch_drc.rpt 600 $standing
+puts "new clocks routed again: [moved_nets] other nets of release 1.2 moved"
 
 # Repair
 # Hold at ff on the min RC, as the last round of release 1.2's ECO step, after a round on the max RC for
 # setup and limits. Release 1.2's cells and the nets that the ECO did not touch are held: repairs may only
-# add cells on the ECO's nets and size the ECO's own cells.
+# add cells on the ECO's nets and size the ECO's own cells. Both margins are 0.1 ns on the new paths. Against
+# a hold margin of 0.05 ns, as sign-off's uncertainty, that cost three cells more.
 set held_cells {}
 set held_nets {}
 foreach inst [$block getInsts] {
@@ -1023,8 +1177,11 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
+set setup_margin 0.1
+set hold_margin 0.1
 locked {
-    repair_routed $rules_stem.max.calibre 0.03 0.1
+    repair_routed_around $rules_stem.max.calibre $setup_margin $hold_margin $standing
+    puts "repair on the max RC: [moved_nets] other nets of release 1.2 moved"
 
     # The new wires couple into their neighbours, and a net that they push over a limit is repaired too.
     # Release 1.2 reads no slew or capacitance over these limits.
@@ -1040,9 +1197,10 @@ locked {
     set pushed [lsort -unique $pushed]
     puts "repair: [llength $pushed] nets of release 1.2 pushed over a limit by their new neighbours: $pushed"
     if {[llength $pushed]} {
-        repair_routed $rules_stem.max.calibre 0.03 0.1
+        repair_routed_around $rules_stem.max.calibre $setup_margin $hold_margin $standing
     }
-    repair_routed $rules_stem.min.calibre 0 0.1
+    repair_routed_around $rules_stem.min.calibre 0 $hold_margin $standing
+    puts "repair on the min RC: [moved_nets] other nets of release 1.2 moved"
 }
 foreach inst $held_cells {
     $inst setDoNotTouch 0
@@ -1080,7 +1238,10 @@ global_connect
 check_placement -report_file_name $reports/13_field_eco_placement_faults.txt
 check_routed $reports/13_field_eco_drc_final.rpt $reports/13_field_eco_wiring.txt
 check_antennas -report_file $reports/13_field_eco_antennas.txt
-write_db $::env(FLOW_RESULTS)/13_field_eco.odb
+# The database is written under a scratch name and takes its own name only once the checks below pass.
+set database $::env(FLOW_RESULTS)/13_field_eco.odb
+file delete -force $database
+write_db $database.unchecked
 
 # Record
 set added {}
@@ -1091,7 +1252,8 @@ foreach inst [$block getInsts] {
         incr fill_after
     } elseif {![dict exists $original [$inst getName]]} {
         dict incr added [expr {[lsearch -exact $new_cells $inst] >= 0 ? "netlist" :
-                               [lsearch -exact $clock_buffers $inst] >= 0 ? "clock" : $master}]
+                               [lsearch -exact $clock_buffers $inst] >= 0 ? "clock" :
+                               [lsearch -exact $hold_cells $inst] >= 0 ? "hold delay" : $master}]
     }
 }
 set rerouted 0
@@ -1138,6 +1300,7 @@ foreach inst [concat $new_flops $clock_gates] {
 dict for {bit inst} $rdata_flops {
     lappend endpoints "[$inst getName]/D"
 }
+set endpoint_slack {}
 foreach {check corner} {max ss min ff} {
     set worst {}
     foreach path [find_timing_paths -to [get_pins $endpoints] -path_delay $check -corner $corner -group_path_count 1000 \
@@ -1150,6 +1313,7 @@ foreach {check corner} {max ss min ff} {
     }
     puts [format "ECO endpoints, %s at %s: worst slack %.3f ns, %s to %s, over %d pins" \
         [expr {$check eq "max" ? "setup" : "hold"}] $corner {*}$worst [llength $endpoints]]
+    dict set endpoint_slack [expr {$check eq "max" ? "setup" : "hold"}] [lindex $worst 0]
 }
 
 # New flops against their neighbours: the registers of the same clock port within 150 um of the group's mean place
@@ -1218,8 +1382,33 @@ set new_slews [lsearch -all -inline -index 2 $slews 0]
 foreach entry [lrange $new_slews 0 4] {
     puts [format "clock-pin slew at tt: %.1f ps at %s (new)" [expr {[lindex $entry 0] * 1000}] [lindex $entry 1]]
 }
+if {![llength $new_slews]} {
+    error "no clock-pin slew was read at the new cells"
+}
 set worst_new [lindex $new_slews 0]
 puts [format "clock-pin slew at tt: %.1f ps at worst over %d pins, %.1f ps at the worst new one, %s" \
     [expr {[lindex $slews 0 0] * 1000}] [llength $slews] [expr {[lindex $worst_new 0] * 1000}] [lindex $worst_new 1]]
 file delete -force $parasitics
+
+# Checks on the new pins
+set failed {}
+set worst_old [lindex [lsearch -all -inline -index 2 $slews 1] 0]
+if {[lindex $worst_old 0] > 0.150} {
+    lappend failed [format "clock-pin slew at tt of %.1f ps at %s of release 1.2, over the 150 ps limit" \
+        [expr {[lindex $worst_old 0] * 1000}] [lindex $worst_old 1]]
+}
+if {[lindex $worst_new 0] > 0.150} {
+    lappend failed [format "clock-pin slew at tt of %.1f ps at %s, over the 150 ps limit" \
+        [expr {[lindex $worst_new 0] * 1000}] [lindex $worst_new 1]]
+}
+dict for {check slack} $endpoint_slack {
+    if {$slack < 0} {
+        lappend failed [format "%s slack of %.3f ns at the ECO's endpoints" $check $slack]
+    }
+}
+if {[llength $failed]} {
+    file delete -force $database.unchecked
+    error "field ECO fails, no database written: [join $failed {; }]"
+}
+file rename -force $database.unchecked $database
 puts [format "field ECO: %d s" [expr {[clock seconds] - $started}]]
