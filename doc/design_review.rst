@@ -553,15 +553,19 @@ table.
      - Inserting the 73 ``clk`` flops into the two or three nearest chains would
        take them past the 1,100-flop limit.
      - medium
-     - At least four chains take them, 19, 18, 18 and 18, so none passes 1,100;
+     - Not taken as planned. The stitch and the floorplan check bound a chain
+       at 1,100 plus 5% (1,155). Only chains 4 and 6 pass the unit, and the
+       next chain lies 480 um away each way, so they take 36 and 37 flops
+       (1,116 and 1,117) and the longest shift grows from 43.2 to 44.7 us;
        chain 0 grows to 158.
      - ``make check_scan`` on the ECO's netlist and its chain report.
    * - R60
      - Taking all fill out and filling again would count every fill cell as
        removed and added in the frozen check.
      - medium
-     - Only the fill under the new cells is taken out, and the targets count
-       cells other than fill.
+     - The targets count cells other than fill. Sign-off's frozen check leaves
+       fill cells out of its counts, so the stage takes all fill out and puts
+       it back, and no fill-only rule was needed.
      - The frozen check of the ECO's sign-off.
    * - R61
      - The plan chose clock leaves by slew only, while a new pin on a leaf

@@ -1863,17 +1863,29 @@ The unit's inputs come from the register port, at the north edge near x =
 end-of-field flop next to it, and from the start flop far to the west. The
 script places each new cell at the centre of the pins that it connects to and
 legalizes only the new cells, every cell of release 1.2 held in place, so the
-unit lands in the north strip beside the register port, where the 33% layout
-leaves free sites. Only the fill cells under the new cells are taken out, and
-fill is put back in the gaps that remain, so every other fill cell of release
-1.2 stays where it was.
+unit lands in the gap between the first two coefficient RAMs and along the
+north strip beside the register port (x = 1,126 to 1,532 um, y = 1,372 to
+1,563 um), where the 33% layout leaves free sites.
+
+The output group's tree has all its leaves at the output formatter in the
+south-east corner, about 1,000 um east and 900 um south of the unit, so the
+core half does not hang on one of its leaves. It gets a branch of its own from
+the output of the root gate ``u_cg_out``: a delay cell and a driver beside the
+gate, about 600 um of wire along the north strip, and buffers at the unit for
+the new gates and for the flops without a gate.
+
+Fill is taken out first and put back in the gaps that remain at the end.
+Sign-off's frozen check leaves fill cells out of its counts, so that costs no
+target.
 
 The new flops become scan flops. The 25 flops of ``ctl_clk`` join chain 0,
-which then holds 158, and the 73 flops of ``clk`` are shared between at least
-four of the ``clk`` chains that pass nearest. The chains hold 1,079 and 1,080
-flops, so four chains taking 19, 18, 18 and 18 keep each at or below 1,100.
-Each group is inserted between two neighbouring flops of its chain, in the
-order of their places.
+which then holds 158, and the 73 flops of ``clk`` go into the ``clk`` chains
+that pass nearest. The stitch keeps chains within 5% of 1,100 flops (1,155),
+and so does the floorplan check. Only chains 4 and 6 pass the unit closely, and
+the next chain's nearest link lies about 480 um away each way, so the two take
+36 and 37 flops and hold 1,116 and 1,117. The longest chain then shifts in
+44.7 us instead of 43.2 us. Each group is inserted between two neighbouring
+flops of its chain, in the order of their places.
 
 ECO targets
 ~~~~~~~~~~~
@@ -1893,8 +1905,8 @@ targets in the ECO's sign-off configuration:
      - 308 of the unit's netlist (its tie cell is dropped) and up to about 90
        hold, clock and repair buffers
    * - cells removed
-     - fill cells under the new cells only
-     - about 4,300 um2 of fill, some 700 cells, give way to the new cells
+     - 0, fill not counted
+     - no cell of release 1.2 goes away
    * - cells resized or moved
      - 0
      - no cell of release 1.2 is touched
