@@ -251,6 +251,26 @@ vectors differ by at most 24 pixels horizontally after scaling (Pileus-FRC
 specification, Throughput). A motion estimator that can deliver larger
 differences over much of a field must limit them, or the field overruns.
 
+Field timing status
+-------------------
+
+Release 1.3 adds three registers that tell software how long fields take
+(Pileus-FRC interface, Registers). FIELD_CYCLES gives the length of the last
+completed field in core cycles, FIELD_BUDGET holds a cycle budget (1,250,000
+after a control reset, the slot of a field at 60 fields per second), and
+OVERRUN is set while a field is still running, one or two core cycles after it
+passes its budget. The block has no interrupt output, so software polls.
+
+A driver sets FIELD_BUDGET after every control reset, for example to 1,500,000
+at 50 fields per second, or somewhat below the slot to be warned before the
+slot ends. Before an output field is due, it reads OVERRUN. If OVERRUN is set,
+it has the output stage repeat the previous output field, and it writes 1 to
+OVERRUN to clear it. FIELD_CYCLES and FIELD_COUNT, read together after a field
+ends, tell which field overran and by how much. A new budget is used from the
+next field start, so a budget changed while a field runs does not move that
+field's pass. A core reset alone clears FIELD_CYCLES and keeps the budget and
+the flag. A control reset alone returns both to their defaults.
+
 Power
 -----
 
