@@ -541,7 +541,7 @@ signoff: routed sta_ihp
 
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(sort $(shell git ls-files rtl tests/tb 2>/dev/null || find rtl tests/tb -type f))
+ECO_COPIED := $(sort $(shell git ls-files rtl tests/tb tests/xcheck 2>/dev/null || find rtl tests/tb tests/xcheck -type f))
 RTL_SKY130_ECO := $(call design_files,designs/frc_eco.json)
 RTL_IHP_ECO := $(call design_files,designs/frc_ihp_eco.json)
 ECO_SYNTH_DIR := $(BUILD)/synth/sky130_eco
@@ -555,7 +555,7 @@ $(STAMPS)/eco_src.sha: FORCE
 $(ECO_SRC)/done: $(STAMPS)/eco_src.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	cp -r rtl $(ECO_SRC)/rtl
-	cp -r tests/tb $(ECO_SRC)/tests/tb
+	cp -r tests/tb tests/xcheck $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	sed -i 's|^tests/tb/|$(ECO_SRC)/tests/tb/|' $(ECO_SRC)/tests/tb/frc_tb.f
 	touch $@

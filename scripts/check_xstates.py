@@ -29,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default=checks.ROOT / "designs" / "frc.json", help="design description")
     parser.add_argument("--out", type=Path, default=checks.ROOT / "build" / "checks" / "xcheck", help="work folder")
+    parser.add_argument("--harness", type=Path, default=HARNESS, help="harness of the check")
     parser.add_argument("--drop-reset", metavar="FILE:REGISTER",
                         help="run on a copy of the RTL in which REGISTER of FILE has no reset")
     args = parser.parse_args()
@@ -48,7 +49,10 @@ def main():
         sources[sources.index(original)] = str(copy)
         print("fault: %s without the reset of %s, in %s" % (name, register, copy))
 
-    files = checks.write_file_list(out / "xcheck.f", "sky130", checks.kit_models("sky130", out) + sources + [HARNESS])
+    harness = args.harness.resolve()
+    if not harness.exists():
+        checks.fail("no harness at %s" % harness)
+    files = checks.write_file_list(out / "xcheck.f", "sky130", checks.kit_models("sky130", out) + sources + [harness])
     status, text, seconds = checks.run(checks.simulator(files, ["frc_xcheck_tb"]), out / "xcheck.log")
 
     for line in text.splitlines():
