@@ -257,11 +257,13 @@ which is the field's length in core cycles, and keeps it until the next field
 ends. A field that is dropped by a core reset never ends and leaves no length.
 
 At the ports, the start cycle is the cycle before ``mv_ready`` first rises
-after the field's header was accepted. The end cycle is the cycle before the
+after the field's header was accepted. A header that is dropped for its field
+number (specification, field numbers) raises ``mv_ready`` too, without a
+start. The end cycle is the cycle before the
 field's last pixel is first offered on ``m_out`` (``m_out_tvalid`` high),
 provided that no earlier pixel is still waiting in the output FIFO. That holds
-whenever ``m_out_tready`` has been high in every cycle since the field's first
-pixel was offered. The length is then the number of cycles from the rise of
+whenever ``m_out_tready`` has been high in every cycle from the field's start
+cycle until its last pixel is offered. The length is then the number of cycles from the rise of
 ``mv_ready`` to the first offer of the last pixel, both counted. After cycles
 with ``m_out_tready`` low, that count is at least the length and at most the
 length plus the number of those cycles. ``mv_ready`` rises in the cycle after
@@ -276,7 +278,15 @@ budget plus one, so a budget of 0 is passed in the start cycle of every field, a
 0xFFFFFF is never passed because the count saturates. OVERRUN is set at the
 ``ctl_clk`` edge that ends that cycle, or at the next core edge when that is
 not a ``ctl_clk`` edge. It therefore holds 1 from the first or the second core
-cycle after the pass. It then stays set until software writes 1 to bit 0. A write of 0 leaves
+cycle after the pass.
+
+At an edge that both clocks share, ``ctl_clk`` follows ``clk`` by 0 to 0.6 ns.
+The control domain's flops then take the core registers' values from before
+that edge, as the timing of the paths between the domains ensures. A
+simulation without delays, in which ``ctl_clk`` lags, takes the new values
+instead, so there a pass in a cycle that begins at a ``ctl_clk`` edge sets
+OVERRUN at that edge, one core cycle earlier. The rows below give both outcomes
+where they differ. It then stays set until software writes 1 to bit 0. A write of 0 leaves
 it. A field that ends in the cycle in which it passes its budget sets OVERRUN
 and leaves a FIELD_CYCLES of its budget plus one. A field whose length equals
 its budget never sets OVERRUN.
@@ -357,9 +367,9 @@ Where requests meet
    * - a pass of the budget and a write of 1 to OVERRUN that take effect at the same ``ctl_clk`` edge
      - OVERRUN stays set
    * - a write to FIELD_BUDGET around the start of a field
-     - the field uses the value held in its start cycle: a write accepted at the edge that begins that cycle is used by the field, and one accepted at the edge that ends it, or later, from the next field start on
+     - the field uses the value held in its start cycle: a write accepted at the edge that begins that cycle is used by the field, and one accepted at the edge that ends it, or later, from the next field start on; in a simulation without delays a budget of 0 written at the edge that begins the start cycle is copied but not passed, so that field sets no OVERRUN
    * - a read of FIELD_CYCLES accepted at the edge that ends a field's end cycle
-     - the read returns the length of the field before; a read accepted at any later edge returns the new length
+     - the read returns the length of the field before (the new length in a simulation without delays); a read accepted at any later edge returns the new length
    * - a read of OVERRUN accepted at the edge at which a pass sets it
      - the read returns the value before the pass; a read accepted at any later edge returns 1
    * - a field that ends in the cycle in which it passes its budget

@@ -272,9 +272,9 @@ gating). The end cycle is one cycle before the last pixel is offered on
 ``m_out``, when the output FIFO holds no earlier pixel, because the FIFO takes
 the pixel at the end of the cycle before ``out_field_done`` and the stream
 register offers it a cycle after that. The testbench checks FIELD_CYCLES from
-these two port events. While ``m_out_tready`` has been high in every cycle since
-the field's first pixel was offered, the FIFO is empty ahead of the last pixel
-and the port length equals FIELD_CYCLES. After cycles with ``m_out_tready`` low
+these two port events. While ``m_out_tready`` has been high in every cycle from
+the field's start until its last pixel is offered, the FIFO is empty ahead of
+the last pixel and the port length equals FIELD_CYCLES. After cycles with ``m_out_tready`` low
 the last pixel can wait behind earlier ones, and the port length is then at
 least FIELD_CYCLES and at most FIELD_CYCLES plus the number of those cycles.
 
@@ -308,6 +308,18 @@ accessing the block.
   since every other core edge is a ``ctl_clk`` edge. OVERRUN is set at that
   edge and cleared at an edge that accepts a write of 1 to it, and a set at the
   same edge wins.
+
+Every other core edge is also a ``ctl_clk`` edge, which follows it by 0 to
+0.6 ns. The paths between the domains are timed with hold met at such a shared
+edge, so the control domain takes the core registers' values from before it.
+In a simulation without delays the lagging ``ctl_clk`` edge takes the new
+values instead. A read of FIELD_CYCLES at the edge that ends a field's end
+cycle then returns the new length, a pass in a cycle that begins at a
+``ctl_clk`` edge sets OVERRUN at that edge, and a budget of 0 written at the
+edge that begins a field's start cycle is copied but not passed, because the
+pass register has already fallen when the next ``ctl_clk`` edge looks at it.
+The interface description gives both outcomes, and the testbench expects the
+simulated ones.
 
 The field timer takes the write strobe of the register port for its two
 writable registers and puts its read word into the register read data at the
