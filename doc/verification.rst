@@ -480,6 +480,43 @@ Its whole recorded run on the routed 33% layout of release 1.2 (run record
 ends SIGNOFF OPEN: every check passes but the goal for the die area, which is
 pending.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's bench, harness and cases, and its changes to
+them are patches in ``eco/`` that ``make eco_src`` applies to a copy, together
+with the RTL patch. The patched bench keeps the twelve runs and adds the field
+timer's checks to them (the bench's own notes in the patched copy list them by
+run). It times every field from the ports, the start before the rise of
+``mv_ready`` and the end before the first offer of the last pixel, and keeps
+its own account of the three registers from those events, its own writes and
+the reset pins. Every read of FIELD_CYCLES, FIELD_BUDGET or OVERRUN in every
+run is compared with that account. The directed cases are the budgets 0,
+0xFFFFFF, the field's length and the length less one, a clear one
+``ctl_clk`` edge before, at and after the set, writes of 0, budget writes at
+the edges that begin and end a start cycle, reads at the edge that ends a
+field, and each reset alone with an access to each new register in the first
+cycle after it. The runs together take about 10 s of simulation against 6.4 s
+before.
+
+The bench expects the outcome of a simulation without delays at an edge that
+both clocks share, where the control domain sees the core's new values. The
+interface description gives both that outcome and the timed block's
+(Pileus-FRC interface, Registers). The patched four-state harness reads the
+three registers after reset and fails on an unknown bit. A copy of the RTL
+without the reset of FIELD_BUDGET makes it fail with ``read data of 018
+unknown``, while release 1.2's harness passes that copy.
+
+``make eco_checks`` runs the checks of the table on release 1.3's routed
+netlist, with the patched bench and harness and the IHP reference synthesized
+from the patched RTL, and the floorplan check on its routed DEF, whose chains
+it traces through the layout's delay cells and inverters.
+``make eco_check_floorplan_fault`` and ``make eco_check_scan_fault`` are their
+fault twins on that layout. CI runs the patched copy's ``lock``, ``design``,
+``bench``, ``mutants`` and ``coverage``, the patched four-state check and the
+IHP timing of the patched RTL, so a patch that no longer applies or passes
+fails there.
+
 Known gaps
 ----------
 
@@ -517,6 +554,14 @@ matters as well.
   delays taken 1.75 times (+2.02 ns at the worst read path of the 33% layout).
 * The workload run takes 50,801 cycles rather than about 40,000, since 11,105
   of them load the 768 coefficient words before field 0.
+* The field timer's count saturates only after 16.7 million cycles, which no
+  run reaches, so the saturation arm of its increment stays uncovered, and a
+  budget of 0xFFFFFF is shown only not to be passed by a field shorter than
+  it. Passes within a cycle of a core reset, passes in the two ``ctl_clk``
+  edges after a control reset's release, and a budget mixed by a control reset
+  in a start cycle are left to the documents, whose outcome there is free.
+* Only one mutant of the draw falls in the field timer, so the mutants say
+  little about the new unit (the bench catches it).
 
 The survivors carry their numbers from the sign-off's mutant list.
 
