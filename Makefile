@@ -10,12 +10,14 @@ include tools/tools.mk
 BUILD := build
 STAMPS := $(BUILD)/stamps
 KIT_VIEWS := $(BUILD)/kit/sky130
-# RELEASE picks the hand-off. Release 1.2 (the default) synthesizes with clock gates in place of the registers'
-# enable multiplexers, and RELEASE=1.0 keeps the multiplexers. The gated netlist and its layouts get folders of
-# their own, and GATES=1 or GATES= picks either netlist for any target. The outline stays that of the frozen
-# netlist.
-RELEASE ?= 1.2
+# RELEASE picks the hand-off. Release 1.3 (the default) is the field timer added to release 1.2's routed layout
+# as an ECO, which the targets named eco_* build. Release 1.2 synthesizes with clock gates in place of the
+# registers' enable multiplexers, and RELEASE=1.0 keeps the multiplexers. The gated netlist and its layouts get
+# folders of their own, and GATES=1 or GATES= picks either netlist for any target. The outline stays that of the
+# frozen netlist.
+RELEASE ?= 1.3
 GATES ?= $(if $(filter 1.0,$(RELEASE)),,1)
+ECO_RELEASE := $(filter 1.3,$(RELEASE))
 SYNTH_VARIANT := $(if $(GATES),_gates)
 SYNTH_DIR := $(BUILD)/synth/sky130$(SYNTH_VARIANT)
 IHP_DIR := $(BUILD)/synth/ihp$(SYNTH_VARIANT)
@@ -61,7 +63,7 @@ endef
         check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci signoff clean power_census FORCE
 FORCE:
 
-all: timing picture check_floorplan equiv sta_ihp routed
+all: timing picture check_floorplan equiv sta_ihp routed $(if $(ECO_RELEASE),eco_views eco_sta_ihp)
 
 # The routed views and their checks, at the utilization that routes
 routed:
@@ -527,13 +529,18 @@ ROUTED_LAYOUT = utilization_$(ROUTED_UTILIZATION)$(if $(GATES),/gates)
 ROUTED_FINAL = $(BUILD)/flow/$(ROUTED_LAYOUT)/final
 SIGNOFF_FILES = -D netlist=sky130$(SYNTH_VARIANT) -D layout=$(ROUTED_LAYOUT)
 
-signoff: routed sta_ihp
+# Release 1.3 is signed off with release 1.2, whose layout is the ECO's start and keeps its own verdict and record.
+signoff: routed sta_ihp $(if $(ECO_RELEASE),eco_views eco_sta_ihp)
 	signoff run signoff/frc.toml $(SIGNOFF_FILES)
 	signoff run signoff/frc_ihp.toml -D netlist=ihp$(SYNTH_VARIANT) --early $(IHP_DIR)/frc.v --out $(BUILD)/signoff/frc_ihp.early
 	$(MAKE) -k UTILIZATION=$(ROUTED_UTILIZATION) checks \
 		CHECK_NETLIST=$(ROUTED_FINAL)/frc.v CHECK_DB=$(ROUTED_FINAL)/frc.odb \
 		CHECK_POWER_SPEF=$(ROUTED_FINAL)/frc_tt_025C_1v80.spef \
 		CHECK_STAGE=final/frc CHECK_TIMING_SPEF=$(ROUTED_FINAL)/frc_ss_100C_1v60.spef
+	$(if $(ECO_RELEASE),signoff run signoff/frc_eco.toml)
+	$(if $(ECO_RELEASE),signoff run signoff/frc_ihp.toml -D netlist=ihp_eco --early $(ECO_IHP_DIR)/frc.v \
+		--out $(BUILD)/signoff/frc_ihp_eco.early)
+	$(if $(ECO_RELEASE),$(MAKE) -k eco_checks)
 
 # ----------------------------------------------------------------------------------------------------------
 # Release 1.3: the field timing status, a functional ECO on the routed layout of release 1.2. Release 1.2's RTL
