@@ -9,10 +9,13 @@ and registers are in the interface description (Pileus-FRC interface).
 Hand-off views
 --------------
 
-``make views`` builds every view of the routed layout of release 1.2 into
-``build/flow/utilization_0.33/gates/final`` (``RELEASE=1.0`` builds those of
-release 1.0 into ``build/flow/utilization_0.33/final``). The two releases share
-the RTL, the outline and the pins. Release 1.2 is synthesized with clock gates
+``make eco_views`` builds every view of the routed layout of release 1.3 into
+``build/flow/utilization_0.33/gates/eco/final``, and ``make views`` those of
+release 1.2 into ``build/flow/utilization_0.33/gates/final`` (``RELEASE=1.0``
+builds those of release 1.0 into ``build/flow/utilization_0.33/final``).
+Release 1.3 is release 1.2's layout with the field timer added by a functional
+ECO (Field timing status below), so the three releases share the outline and
+the pins, and releases 1.0 and 1.2 share the RTL. Release 1.2 is synthesized with clock gates
 on the register enables, which lowers full-load power. The layout uses the 33% outline, a die
 of 2503.7 x 1574.0 um, because the specification's 46% outline (2383.1 x
 1500.6 um) does not route on met1 to met4 (see the README and the pending
@@ -72,7 +75,10 @@ avoids: the abstract obstructed met1 to met4 only where wires ran (93 to 99%
 of the outline), and the constraints named the slow library in their driving
 cells, so a session at tt or ff alone stopped reading them.
 
-The IHP reference netlist of release 1.2 is ``build/synth/ihp_gates/frc.v``
+The IHP reference netlist of release 1.3 is ``build/synth/ihp_eco/frc.v``,
+synthesized from the patched RTL (``make eco_synth_ihp``), with its
+post-synthesis timing in ``build/synth/ihp_eco/timing.txt`` (``make
+eco_sta_ihp``). That of release 1.2 is ``build/synth/ihp_gates/frc.v``
 (``make synth_ihp``), with its post-synthesis timing in
 ``build/synth/ihp_gates/timing.txt`` (``make sta_ihp``). It is synthesized
 with the same clock gates on the register enables as the sky130 netlist.
@@ -200,8 +206,9 @@ of ``clk`` and lagging it by 0 to 0.6 ns at the block's pins. The block's
 timing closes against exactly that window, and a wider one needs new timing.
 In scan shift both clocks run at 25 MHz with the same lag.
 
-The parent balances its own clock to the block's insertion delays, from the
-pin to the registers' clock pins (whole sign-off run of the 33% layout):
+The parent balances its own clock to the block's mean insertion delays, from
+the pin to the registers' clock pins (whole sign-off runs of release 1.3, run
+record ``eco_field_timer``, and of release 1.2, ``signoff_routed_33_gates``):
 
 .. list-table::
    :header-rows: 1
@@ -210,14 +217,22 @@ pin to the registers' clock pins (whole sign-off run of the 33% layout):
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk``
-     - 4.07 ns
-     - 2.27 ns
-     - 1.50 ns
-   * - ``ctl_clk``
-     - 3.77 ns
-     - 2.23 ns
-     - 1.57 ns
+   * - ``clk``, release 1.3
+     - 5.07 ns
+     - 2.78 ns
+     - 1.83 ns
+   * - ``ctl_clk``, release 1.3
+     - 4.74 ns
+     - 2.72 ns
+     - 1.91 ns
+   * - ``clk``, release 1.2
+     - 5.07 ns
+     - 2.78 ns
+     - 1.83 ns
+   * - ``ctl_clk``, release 1.2
+     - 4.71 ns
+     - 2.71 ns
+     - 1.90 ns
 
 The resets are asynchronous and active low, and each may be asserted alone.
 The block synchronizes their release, so a transfer may be offered from the
@@ -278,34 +293,35 @@ The block's supplies are the pins ``VDD`` and ``VSS``, the met5 straps of its gr
 (27.2 um pitch), which the chip's grid must contact over the whole outline, at
 every strap. Inside the block met4 straps every 108.56 um join the met5
 straps to the rails. With every met5 pin held at the supply and 5 mW for each
-SRAM, the static drop inside the block is 0.05% at the worst point (whole
-sign-off run of the 33% layout, run record ``signoff_routed_33``). A parent
+SRAM, the static drop inside the block is 0.06% at the worst point (whole
+sign-off run of release 1.3, run record ``eco_field_timer``). A parent
 that feeds the straps only at their ends would see more. The chip's own drop
 adds to the block's, so the 3% limit is to be shared between the levels.
 
-.. list-table:: Power of the routed 33% layout
+.. list-table:: Power of the routed layout of release 1.3
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - whole block on the workload, tt, 5 mW for each SRAM
-     - 141.4 mW
-     - sign-off
+     - 128.4 mW
+     - sign-off (``eco_field_timer``)
    * - standard cells, active part of the workload
-     - 71.9 mW (clock 19.4 mW)
-     - ``make check_power``
+     - 57.3 mW (clock 20.0 mW)
+     - ``make check_power`` (``make eco_checks``)
    * - standard cells, idle window
-     - 4.3 mW (6.0% of active)
-     - ``make check_power``
+     - 2.3 mW (4.0% of active)
+     - ``make check_power`` (``make eco_checks``)
 
 Clock gating and idle
 ---------------------
 
 Four root clock gates next to the ``clk`` entry (intake, front end, back end,
 output) and one for ``ctl_clk`` close when their group has no work. With
-nine enable gates that synthesis adds below them, 92.5% of the flops are
-behind a gate.
+the gates that synthesis adds on the register enables below them (411 in
+release 1.2, and 6 more for the field timer in release 1.3), 98.3% of the flops
+are behind a gate.
 A valid on any input or a pending coefficient access opens the gates, and a
 ready is low while its group is gated, so nothing needs to be done outside.
 
@@ -322,10 +338,11 @@ Scan uses mux-D flops in eight chains of the routed layout:
      - flops
    * - 0 (``scan_in[0]`` to ``scan_out[0]``)
      - ``ctl_clk``
-     - 133
+     - 158 (133 in release 1.2)
    * - 1 to 7
      - ``clk``
-     - 1,079 to 1,080 each, 7,559 in all
+     - 1,079 to 1,117 each, 7,632 in all (chains 4 and 6 take the field
+       timer's 73 flops; 1,079 to 1,080 and 7,559 in release 1.2)
 
 In shift both clocks run at 40 ns, ``test_mode`` is high, every clock gate
 passes its clock and the reset synchronizers are bypassed. ``scan_en`` is high
