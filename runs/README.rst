@@ -235,6 +235,20 @@ the kit's calibre extraction after detailed routing. Setup is at
      - 220 (254 after rerouting)
      - 0 (router), 0 (KLayout)
      - 504,142 um2 (sign-off)
+   * - release 1.3, field timer ECO on release 1.2's layout, first attempt (``eco_field_timer``)
+     - ECO, views
+     - +0.044 ns on the new paths (stage)
+     - +0.037 ns (flow), new gates' clock pins 463.5 ps at tt
+     - incremental
+     - 0 (router)
+     - 472 cells added
+   * - release 1.3, second attempt (``eco_field_timer``)
+     - ECO, views, sign-off
+     - +0.211 ns, 0 (sign-off)
+     - +0.027 ns (sign-off)
+     - incremental, 213 of release 1.2's nets rerouted
+     - 0 (router), 0 (KLayout)
+     - 509,759 um2 (sign-off), 392 cells added
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
@@ -246,10 +260,11 @@ attempts at 46% with the frozen netlist (``route_46_arrangements``,
 ``route_46_straps`` and ``route_46_caches``) and the sweep that found the 33%
 layout (``route_33``), and the attempts of the area recovery at 46%
 (``route_46_trees`` and ``route_46_area``), and the power recovery of release
-1.2 (``power_gates_33`` and ``power_trees_33``). The overflow of the earlier attempts is that of the
+1.2 (``power_gates_33`` and ``power_trees_33``), and the field timer ECO of
+release 1.3 (``eco_field_timer``). The overflow of the earlier attempts is that of the
 first route, of the later ones that at the end of global routing. The 46%
 outline does not route, and the hand-off layout is the variant at 33%, that of
-release 1.2 shown below (met4, met5 and the cells, drawn by
+release 1.3 shown below (met4, met5 and the cells, drawn by
 ``flow/picture.tcl`` at 2.4 um a pixel from the final DEF).
 
 .. image:: frc_routed.png
@@ -259,8 +274,9 @@ The whole recorded sign-offs of the 33% layouts (SIGNOFF OPEN, every check
 passed but the goal for the die area) are summarized in the records
 ``signoff_routed_33`` (release 1.0) and ``signoff_routed_33_gates`` (release
 1.2), and the release runs in ``signoff_release`` and ``signoff_release_12``.
-``signoff.csv`` holds the main figures of release 1.2, which later runs are
-held to. The sign-offs of the 22% layout and, before the RTL changes
+The whole recorded sign-off of release 1.3 is in ``eco_field_timer``.
+``signoff.csv`` holds the main figures of release 1.2 (rows ``frc``) and of
+release 1.3 (rows ``frc_eco``), which later runs are held to. The sign-offs of the 22% layout and, before the RTL changes
 of the second plan reading, of the 30% layout are kept in
 ``signoff_routed_22`` and ``signoff_routed_30``.
 
