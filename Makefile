@@ -63,7 +63,7 @@ endef
         check_floorplan check_floorplan_fault check_floorplan_open layout_fault equiv early early_ihp test_wrappers ci signoff clean power_census FORCE
 FORCE:
 
-all: timing picture check_floorplan equiv sta_ihp routed $(if $(ECO_RELEASE),eco_views eco_sta_ihp)
+all: timing picture check_floorplan equiv sta_ihp routed $(if $(ECO_RELEASE),eco_views eco_synth eco_sta_ihp)
 
 # The routed views and their checks, at the utilization that routes
 routed:
@@ -530,7 +530,7 @@ ROUTED_FINAL = $(BUILD)/flow/$(ROUTED_LAYOUT)/final
 SIGNOFF_FILES = -D netlist=sky130$(SYNTH_VARIANT) -D layout=$(ROUTED_LAYOUT)
 
 # Release 1.3 is signed off with release 1.2, whose layout is the ECO's start and keeps its own verdict and record.
-signoff: routed sta_ihp $(if $(ECO_RELEASE),eco_views eco_sta_ihp)
+signoff: routed sta_ihp $(if $(ECO_RELEASE),eco_views eco_synth eco_sta_ihp)
 	signoff run signoff/frc.toml $(SIGNOFF_FILES)
 	signoff run signoff/frc_ihp.toml -D netlist=ihp$(SYNTH_VARIANT) --early $(IHP_DIR)/frc.v --out $(BUILD)/signoff/frc_ihp.early
 	$(MAKE) -k UTILIZATION=$(ROUTED_UTILIZATION) checks \
