@@ -1837,9 +1837,10 @@ cycle, that and the gates' own clock pins come to about 0.16 mW, and the
 counter's data about 0.02 mW more, so full-load power should rise by about
 0.18 mW (0.3%) and the idle share stay at 4.0%.
 
-In the ECO, the gates and flops of the core half are hung on leaf nets of the
-output group's tree, and those of the control half on leaf nets of the
-``ctl_clk`` tree, near where they are placed. Release 1.2's worst clock-pin
+In the ECO, the gates and flops of the core half hang on the output group's
+gated clock, and those of the control half on the ungated ``ctl_clk`` tree,
+near where they are placed (Placement and scan gives the branch that the core
+half needs). Release 1.2's worst clock-pin
 slew at tt is 149.5 ps against the 150 ps limit, and its worst hold slack at ff
 is 26 ps. A new pin on a leaf net slows its slew and delays the clock of every
 flop on it, which eats hold slack of the paths that those flops capture. The
