@@ -686,13 +686,17 @@ eco_checks: eco_views eco_src
 eco_check_floorplan: eco_final $(FROZEN_NETLIST) scripts/check_floorplan.py signoff/pending
 	python3 scripts/check_floorplan.py $(ECO_FINAL)/frc.def $(ECO_FLOORPLAN_OPTIONS) --pending signoff/pending
 
+# The fault also takes the scan input of OVERRUN's flop, which joins chain 0, off its net.
 eco_check_floorplan_fault: eco_final $(FROZEN_NETLIST) scripts/check_floorplan.py scripts/damage_def.py
-	python3 scripts/damage_def.py $(ECO_FINAL)/frc.def $(ECO_LAYOUT)/damaged_rotated.def --rotate u_ram_cur_y.u_macro
-	if python3 scripts/check_floorplan.py $(ECO_LAYOUT)/damaged_rotated.def $(ECO_FLOORPLAN_OPTIONS); then \
-		echo "check_floorplan passed a rotated macro in the ECO's layout"; exit 1; \
-	else \
-		echo "check_floorplan refused the rotated macro in the ECO's layout, as it must"; \
+	python3 scripts/damage_def.py $(ECO_FINAL)/frc.def $(ECO_LAYOUT)/damaged_rotated.def --rotate u_ram_cur_y.u_macro \
+		--disconnect 'u_field_timer.overrun$$_DFF_PN0_' SCD
+	if python3 scripts/check_floorplan.py $(ECO_LAYOUT)/damaged_rotated.def $(ECO_FLOORPLAN_OPTIONS) \
+		| tee $(ECO_LAYOUT)/damaged_rotated.txt; then \
+		echo "check_floorplan passed a rotated macro and a cut chain in the ECO's layout"; exit 1; \
 	fi
+	grep -q "^FAIL  middle tier orientations" $(ECO_LAYOUT)/damaged_rotated.txt
+	grep -q "^FAIL  chain 0: " $(ECO_LAYOUT)/damaged_rotated.txt
+	echo "check_floorplan refused the rotated macro and the cut chain in the ECO's layout, as it must"
 
 else
 $(ECO_TARGETS):
