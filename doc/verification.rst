@@ -512,7 +512,8 @@ netlist, with the patched bench and harness and the IHP reference synthesized
 from the patched RTL, and the floorplan check on its routed DEF, whose chains
 it traces through the layout's delay cells and inverters.
 ``make eco_check_floorplan_fault`` and ``make eco_check_scan_fault`` are their
-fault twins on that layout. CI runs the patched copy's ``lock``, ``design``,
+fault twins on that layout. The first turns a macro and takes the scan input
+of OVERRUN's flop off its net, and the check must refuse both. CI runs the patched copy's ``lock``, ``design``,
 ``bench``, ``mutants`` and ``coverage``, the patched four-state check and the
 IHP timing of the patched RTL, so a patch that no longer applies or passes
 fails there.
