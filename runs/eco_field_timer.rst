@@ -231,3 +231,32 @@ the changed nets route; a third chain for the core flops, whose nearest link
 lies 480 um away each way; the saturation of the count in simulation. The
 clock pins of the new gates are within the limit in the stage's timing only,
 since sign-off's clock-slew check reads the flops' clock pins.
+
+Clean checkout
+--------------
+
+One ``make signoff`` from a clean checkout of commit 05f8244 rebuilt every
+level, release 1.2's layout and the ECO on it, in 73 minutes, and ran both
+sign-offs and both sets of own checks. The patched RTL's synthesis, which the
+ECO's sign-off reads, was not yet a prerequisite of that target and was built
+by hand before the sign-off reached it (commit e6c628e adds it). Release 1.2's
+final DEF and netlist, the ECO's database, DEF and netlist, and the ECO
+netlist all equal those of the build behind the recorded run byte for byte::
+
+    SIGNOFF OPEN frc (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN frc_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    PASS  35321 output beats bit-identical on both netlists
+    PASS  3 reset runs end in BENCH PASS on the netlist, 105 s in all
+    PASS  all 8 chains, 7790 flops, shift their pattern through
+    PASS  idle power 4.0% of active (limit 15%), 98.3% of flops gated (limit 90%)
+    clk            355        4.762        4.915        5.027      0.265      0.332       PASS
+    floorplan and scan targets met, 1 known miss OPEN
+
+The release run of the sign-off command on the same checkout at commit
+e6c628e, ``signoff run signoff/frc_eco.toml --release``, fails on the die-area
+goal alone, since its bars allow no open item::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail die_area_um2: 3.9408e+06 (at most 3.58e+06) [open: release 1.3 is an ECO ...]
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL frc_eco (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
