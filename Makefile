@@ -399,12 +399,14 @@ spef_option = $(if $(1),--spef $(1))
 .PHONY: checks check_faults check_xstates check_xstates_fault check_streams check_streams_fault check_scan \
         check_scan_fault check_power check_power_fault check_port_clocks check_port_clocks_fault check_field \
         check_field_fault check_taps3 check_taps3_fault check_views check_views_fault check_resets check_resets_fault \
-        check_survivors check_survivors_fault
+        check_survivors check_survivors_fault check_reset_crossings check_reset_crossings_fault check_idle_gate \
+        check_idle_gate_fault
 
 checks: check_xstates check_streams check_resets check_scan check_power check_port_clocks check_field check_taps3 \
-        check_survivors
+        check_survivors check_reset_crossings check_idle_gate
 check_faults: check_xstates_fault check_streams_fault check_resets_fault check_scan_fault check_power_fault \
-              check_port_clocks_fault check_field_fault check_taps3_fault check_views_fault check_survivors_fault
+              check_port_clocks_fault check_field_fault check_taps3_fault check_views_fault check_survivors_fault \
+              check_reset_crossings_fault check_idle_gate_fault
 
 # Four-state reset check on the RTL
 
@@ -501,6 +503,40 @@ check_port_clocks_fault:
 	fi
 	grep -q "^clk .* FAIL$$" $(CHECKS)/port_clocks_fault.txt
 	echo "the port clock check refused the delayed port register, as it must"
+
+# Core reset crossings into the control domain, read from the structure of the clock-gated netlist. The fault
+# twin has the core reset clear RESET_CROSSING_FLOP in a copy, and the check must name that flop. A flop that the
+# core reset clears already stays as it is in the copy.
+RESET_CROSSING_NETLIST ?= $(SYNTH_DIR)/frc.v
+RESET_CROSSING_FLOP ?= u_coef.coef_ack
+
+check_reset_crossings: $(RESET_CROSSING_NETLIST) scripts/check_reset_crossings.py
+	python3 scripts/check_reset_crossings.py --netlist $(RESET_CROSSING_NETLIST)
+
+check_reset_crossings_fault: $(RESET_CROSSING_NETLIST) scripts/check_reset_crossings.py
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_reset_crossings.py --netlist $(RESET_CROSSING_NETLIST) --out $(CHECKS)/reset_crossings_fault \
+		--core-reset-register '$(RESET_CROSSING_FLOP)' | tee $(CHECKS)/reset_crossings_fault.txt; then \
+		echo "the reset crossing check passed $(RESET_CROSSING_FLOP) cleared by the core reset"; exit 1; \
+	fi
+	awk -v line='FAIL  $(RESET_CROSSING_FLOP) reaches ' 'index($$0, line) == 1 { found = 1 } END { exit !found }' \
+		$(CHECKS)/reset_crossings_fault.txt
+	echo "the reset crossing check refused $(RESET_CROSSING_FLOP) cleared by the core reset, as it must"
+
+# The testbench's run with partial mixes of held first beats, which the sign-off's bench does not take, since
+# the specification caps it at twelve runs. The fault twin puts back the busy terms that kept the gates open.
+check_idle_gate:
+	python3 scripts/check_idle_gate.py --out $(CHECKS)/idle_gate
+
+check_idle_gate_fault:
+	mkdir -p $(CHECKS)
+	if python3 scripts/check_idle_gate.py --out $(CHECKS)/idle_gate_fault --held-beat-work \
+		| tee $(CHECKS)/idle_gate_fault.txt; then \
+		echo "the idle gate check passed held first beats that keep the gates open"; exit 1; \
+	fi
+	grep -q "^FAIL  held_first_beats: BENCH FAIL held_first_beats: intake gate open with the inputs quiet" \
+		$(CHECKS)/idle_gate_fault.txt
+	echo "the idle gate check refused held first beats that keep the gates open, as it must"
 
 # A whole 1080i field through the RTL, in the testbench's own Verilator build
 

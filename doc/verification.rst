@@ -2,9 +2,9 @@ Pileus-FRC verification checks
 ==============================
 
 Pileus-FRC is verified in the first place by its top-level testbench, whose
-twelve runs compare every output beat with the reference model, and by the
-sign-off command, which repeats the bench on the netlists and judges the
-layout. A few properties of the block fall between the two. The bench starts
+thirteen runs compare every output beat with the reference model, and by the
+sign-off command, which repeats twelve of them on the netlists and judges the
+layout. The thirteenth, ``held_first_beats``, runs in ``check_idle_gate``. A few properties of the block fall between the two. The bench starts
 every run with the resets and never looks at an output while it is unknown,
 it checks one kit at a time, and its fields are far smaller than the 1080i
 field the block is built for. No other check measures the idle power that the clock
@@ -12,7 +12,9 @@ gates are there to save, and the scan chains are stitched and counted but
 never shifted. The checks below cover these, and the skew at the port
 registers against the port budgets. One more runs the bench's reset runs on
 any sky130 netlist, since sign-off runs them only on the netlists that it
-builds itself. The last looks inside the block during the bench's runs, at
+builds itself, and another reads the netlist for values that the core reset
+clears and that more than one control register takes, which no simulation
+without delays can show. The last looks inside the block during the bench's runs, at
 the root gates, the queue reads, the line caches and the line counts of line
 starts, where some of the sign-off's mutants change nothing that the bench
 sees. Each one is a make target, and each has a
@@ -49,6 +51,19 @@ Checks
      - Every run ends in ``BENCH PASS`` with exit code 0 within 600 s
      - the asynchronous reset of ``cfg_width[5]`` moved from the control
        reset to the core reset
+   * - ``check_idle_gate``
+     - The bench's run ``held_first_beats`` on the RTL
+     - ``BENCH PASS``: with every partial mix of held first beats of the
+       next field, the three readys are low from the ninth quiet cycle on
+     - the busy terms under which a held first beat counted as intake work
+       (the RTL of commit f34ef3b)
+   * - ``check_reset_crossings``
+     - The structure of the synthesized sky130 netlist, with the pin roles of
+       the kit's Liberty views
+     - Every value that the core reset clears asynchronously reaches at most
+       one ``ctl_clk`` register, and no control register takes more than one
+       of its bits from them
+     - an asynchronous clear from the core reset on ``u_coef.coef_ack``
    * - ``check_scan``
      - A shift of random bits through all eight chains of the stitched
        netlist, both clocks at 40 ns, ``scan_en`` and ``test_mode`` high
@@ -99,7 +114,7 @@ Checks
        them
 
 The fault target of each check carries its name with ``_fault`` added, such
-as ``check_scan_fault``. ``make checks`` runs the first nine checks of the
+as ``check_scan_fault``. ``make checks`` runs the first eleven checks of the
 table, and ``make check_faults`` runs their fault targets and that of the
 view check (``check_views_fault``). ``make signoff`` runs the census and
 ``check_distribution`` after them, since the census takes the power check's
@@ -141,6 +156,9 @@ same targets serve the placed layout now and the routed one later.
    * - ``CHECK_BENCH``
      - the testbench's own file list
      - streams, resets, power
+   * - ``RESET_CROSSING_NETLIST``
+     - the clock-gated synthesis, ``build/synth/sky130_gates/frc.v``
+     - reset crossings
 
 For the routed layout, for example::
 
@@ -223,6 +241,75 @@ default (1920). ``core_reset`` then loses the width at its first core reset
 and ``ctl_reset`` keeps it through the control reset, so both fail. The
 other nine runs assert the two resets only together, and all of them pass
 on the copy of the routed 33% netlist.
+
+Core reset crossings
+--------------------
+
+The core reset clears some core registers asynchronously, so the clear
+reaches the control domain at any time against ``ctl_clk``. When one such
+value feeds several control registers, each through its own logic, an edge
+that comes as the clear arrives can let some of them take the cleared value
+and others the old one. A coefficient access then loses its response or gets
+two, and a read returns a word of mixed bits. Such a value must change only
+at a clock edge, or enter the control domain through one register that settles
+it for all of them (Pileus-FRC specification, Resets). In a simulation without delays every register sees
+the clear on the same side of the edge, so the bench cannot show the fault and
+we read it from the netlist instead.
+
+The check reads a flat sky130 netlist and takes the role of every cell pin
+from the Liberty views: the standard cells' ``tt_025C_1v80`` library in the
+PDK and the SRAM views in ``build/kit/sky130``. Each flop, latch, clock gate
+and SRAM gets its clock domain by tracing its clock pin back through
+combinational cells and the clock pins of clock gates to ``clk`` or
+``ctl_clk``. The sources are the core reset itself, which is the output of
+the bypass multiplexer ``u_rst_core.u_bypass``, and every flop whose
+asynchronous clear or set pin is driven from it through combinational cells.
+From each source the check follows the combinational logic forward and stops
+at the data and enable pins of sequential cells (a clock gate's enable
+included). Clock and reset pins are not followed, and neither are scan inputs,
+since they act only in test mode. The log lists every control register reached
+with its sources, and then the rules that fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - fails when
+   * - one register per source
+     - a source reaches more than one ``ctl_clk`` flop or clock gate
+   * - one bit per register
+     - the sources together reach more than one bit of a control register
+       (the flop name without its bit index, such as ``u_regs.s_axil_rdata``)
+
+A cell without a Liberty view, a statement or connection that the check
+cannot read, a clock that comes from neither clock port, an undriven or
+unconnected reset pin and a missing file all fail the check. It takes about
+5 s. The target depends on the netlist, so a change of the RTL is synthesized
+first.
+
+On the netlist of commit f34ef3b, before the core reset cleared these values
+at a clock edge, it fails with five lines. ``u_coef.coef_ack`` reaches 48 control registers through
+``coef_done`` and ``coef_start``, and the field-active flag
+``u_seq.fld_active`` reaches 14. ``u_regs.s_axil_rdata`` takes all 32 bits
+from them and from ``u_field_timer.field_cycles`` and
+``u_seq.st_field_count``, and ``u_regs.coef_entry`` and ``u_regs.coef_word``
+take 8 and 2 bits::
+
+    FAIL  u_coef.coef_ack reaches 48 ctl_clk registers: u_regs.coef_entry[0], ...
+    FAIL  u_seq.fld_active reaches 14 ctl_clk registers: u_field_timer.overrun, u_regs.coef_entry[0], ...
+    FAIL  u_regs.coef_entry takes 8 bits from the core reset's sources ([0], ... [7]): u_coef.coef_ack, u_seq.fld_active
+
+The core reset itself reaches only the first stage of ``u_sync_core_alive``.
+On the current RTL the check passes, with 456 sources that reach two control
+registers: OVERRUN (from ``fld_active``, ``fld_start`` and the held pass) and
+that first stage.
+
+The fault target gives one flop (``RESET_CROSSING_FLOP``, by default
+``u_coef.coef_ack``) an asynchronous clear from the core reset in a copy of
+the netlist. A flop without a reset pin becomes a ``dfrtp_1`` with its clock,
+data and output, a flop with one has that pin moved, and a flop that the core
+reset clears already is left as it is. The target passes only when the check
+names that flop as reaching more than one control register.
 
 Scan shift
 ----------

@@ -397,6 +397,12 @@ def case_geometry_change():
     return Case(width, height, n, [smooth_table()], fields)
 
 
+def case_held_first_beats():
+    settings = [(120, 0, 0), (32, 1, 0), (200, 0, 0), (88, 1, 0), (160, 0, 0), (16, 1, 0), (232, 0, 0),
+                (64, 1, 0), (144, 0, 0), (104, 1, 0)]
+    return random_case(1013, 96, 16, 4, settings, vectors="smooth")
+
+
 def case_hd1080i():
     rng = random.Random(1100)
     width, height, n = 1920, 540, 12
@@ -421,6 +427,7 @@ CASES = {
     "stripe_caches": case_stripe_caches,
     "workload": case_workload,
     "geometry_change": case_geometry_change,
+    "held_first_beats": case_held_first_beats,
 }
 
 ON_DEMAND = {

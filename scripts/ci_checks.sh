@@ -45,6 +45,10 @@ check scan make check_scan
 check scan_fault make check_scan_fault
 check streams make check_streams
 check resets make check_resets
+check reset_crossings make check_reset_crossings
+check reset_crossings_fault make check_reset_crossings_fault
+check idle_gate make check_idle_gate
+check idle_gate_fault make check_idle_gate_fault
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

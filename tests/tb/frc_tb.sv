@@ -2731,6 +2731,155 @@ module frc_tb #(
         finish_run(3);
     endtask
 
+    // Held first beats
+
+    // Quiet cycles checked after the gate's 8, and the cycles that a held beat may take to move
+    localparam int HELD_CHECK_CYCLES = 48;
+    localparam int HELD_TAKE_CYCLES = 200;
+
+    string gate_faults [$];
+
+    function automatic string mix_name(input bit header, input bit cur, input bit prv);
+        string name;
+        name = "";
+        if (header) name = "header";
+        if (cur) name = {name, name == "" ? "" : " and ", "s_cur beat"};
+        if (prv) name = {name, name == "" ? "" : " and ", "s_prv beat"};
+        return name;
+    endfunction
+
+    // The first beats of field k that the mix holds, offered to the idle block, and the rest kept back.
+    // The windows may come from field window_field, which skips the fields between.
+    task automatic offer_first_beats(input int k, input int window_field, input bit header, input bit cur, input bit prv);
+        int waited;
+
+        if (window_field != k) begin
+            u_cur.jump_from = cur_start[k];
+            u_cur.jump_to = cur_start[window_field];
+            u_prv.jump_from = prv_start[k];
+            u_prv.jump_to = prv_start[window_field];
+        end
+        u_mv.stop = mv_start[k] + int'(header);
+        u_cur.stop = cur_start[window_field] + int'(cur);
+        u_prv.stop = prv_start[window_field] + int'(prv);
+        waited = 0;
+        while (u_mv.position != u_mv.stop || u_cur.position < u_cur.stop || u_prv.position < u_prv.stop ||
+               mv_valid || s_cur_tvalid || s_prv_tvalid) begin
+            if (waited++ >= HELD_TAKE_CYCLES) begin
+                fail($sformatf("field %0d, %s held: first beats not taken within %0d cycles; %s, %s, %s", k,
+                               mix_name(header, cur, prv), HELD_TAKE_CYCLES,
+                               source_state("mv", u_mv.position, mv_start), source_state("cur", u_cur.position, cur_start),
+                               source_state("prv", u_prv.position, prv_start)));
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    // With the inputs quiet, all three readys must be low from the ninth quiet cycle on. Sampled in the
+    // middle of the cycle, as the intake gate check is. A fault is noted and the run goes on, so that the
+    // log lists every mix that leaves the gate open.
+    task automatic expect_gate_closed(input string mix);
+        int quiet_count;
+        int first_high [3];
+        int high_cycles [3];
+        logic ready [3];
+        string names [3] = '{"mv_ready", "s_cur_tready", "s_prv_tready"};
+        string fault;
+
+        first_high = '{-1, -1, -1};
+        high_cycles = '{0, 0, 0};
+        quiet_count = 0;
+        while (quiet_count < GATE_CLOSE_CYCLES + HELD_CHECK_CYCLES) begin
+            @(negedge clk);
+            if (mv_valid || s_cur_tvalid || s_prv_tvalid) begin
+                fail($sformatf("%s held: an input valid rose while the inputs should be quiet", mix));
+            end
+            quiet_count++;
+            if (quiet_count > GATE_CLOSE_CYCLES) begin
+                ready = '{mv_ready, s_cur_tready, s_prv_tready};
+                foreach (ready[i]) begin
+                    if (ready[i] !== 1'b0) begin
+                        high_cycles[i]++;
+                        if (first_high[i] < 0) begin
+                            first_high[i] = cycle;
+                        end
+                    end
+                end
+            end
+        end
+        foreach (names[i]) begin
+            if (high_cycles[i] > 0) begin
+                fault = $sformatf("%s held, inputs quiet: %s not low in %0d of the %0d cycles from quiet cycle %0d on, first in cycle %0d",
+                                  mix, names[i], high_cycles[i], HELD_CHECK_CYCLES, GATE_CLOSE_CYCLES + 1, first_high[i]);
+                $display("frc_tb: intake gate open: %s", fault);
+                gate_faults.push_back(fault);
+            end
+        end
+        if (high_cycles[0] + high_cycles[1] + high_cycles[2] == 0) begin
+            $display("frc_tb: %s held, inputs quiet: all three readys low from quiet cycle %0d for %0d cycles, cycle %0d",
+                     mix, GATE_CLOSE_CYCLES + 1, HELD_CHECK_CYCLES, cycle);
+        end
+    endtask
+
+    task automatic finish_field(input int k);
+        u_mv.stop = mv_start[k + 1];
+        u_cur.stop = cur_start[k + 1];
+        u_prv.stop = prv_start[k + 1];
+        wait_output(out_start[k + 1]);
+        expect_field_cycles(k, 1'b1);
+        idle(30);
+    endtask
+
+    // Fields 1 to 6 are each offered to the idle block with some but not all of their first beats, and the
+    // intake gate must close once the inputs are quiet. Field 7 has all three and starts. Header 8 then
+    // comes with the windows' field 9, so the header is behind and field 8 is dropped.
+    task automatic run_held_first_beats();
+        bit mixes [6][3] = '{'{0, 1, 0}, '{0, 0, 1}, '{0, 1, 1}, '{1, 1, 0}, '{1, 0, 1}, '{1, 0, 0}};
+        string mix;
+
+        if (field_count != 10) begin
+            fail($sformatf("the held_first_beats run needs 10 fields, the case has %0d", field_count));
+        end
+        out_limit = out_start[field_count];
+        stream(0, 1);
+        wait_output(out_start[1]);
+        expect_field_cycles(0, 1'b1);
+        idle(30);
+
+        // Some first beats held
+        foreach (mixes[i]) begin
+            mix = $sformatf("field %0d, %s", i + 1, mix_name(mixes[i][0], mixes[i][1], mixes[i][2]));
+            offer_first_beats(i + 1, i + 1, mixes[i][0], mixes[i][1], mixes[i][2]);
+            expect_gate_closed(mix);
+            expect_status(0, 0, i + 1, $sformatf("STATUS with the %s held", mix));
+            finish_field(i + 1);
+        end
+
+        // All three with one number: the field starts and waits for its vectors.
+        offer_first_beats(7, 7, 1'b1, 1'b1, 1'b1);
+        idle(50);
+        expect_status(0, 1, 7, "STATUS with all three first beats of field 7 held");
+        finish_field(7);
+
+        // Header 8 with the windows of field 9: the header and its vectors are dropped, and field 9 starts.
+        out_position = out_start[9];
+        fields_begun = 9;
+        fields_done = 9;
+        offer_first_beats(8, 9, 1'b1, 1'b1, 1'b1);
+        idle(50);
+        expect_status(0, 0, 8, "STATUS with header 8 and the first window beats of field 9 held");
+        u_mv.stop = mv_start[10];
+        u_cur.stop = cur_start[10];
+        u_prv.stop = prv_start[10];
+        wait_output(out_start[10]);
+        expect_field_cycles(9, 1'b1);
+
+        if (gate_faults.size() > 0) begin
+            fail($sformatf("intake gate open with the inputs quiet in %0d cases, first: %s", gate_faults.size(), gate_faults[0]));
+        end
+        finish_run(9);
+    endtask
+
     // Field 1's geometry written during field 0 after its header was taken, and field 2's
     // geometry written between TABLE_LOAD and its clearing while field 2 waits
     task automatic run_geometry_change();
@@ -2814,7 +2963,8 @@ module frc_tb #(
                 axi_slow = 1'b1;
             end
             "odd_width": slope_field = 3;
-            "clamps", "table_reload", "early_header_idle", "stripe_edges", "stripe_caches", "geometry_change": ;
+            "clamps", "table_reload", "early_header_idle", "stripe_edges", "stripe_caches", "geometry_change",
+            "held_first_beats": ;
             "hd1080i": cycle_limit = 1400000;
             default: begin
                 $display("BENCH FAIL %s: unknown run", test_name);
@@ -2832,6 +2982,7 @@ module frc_tb #(
             "ctl_reset": run_ctl_reset();
             "early_header_idle": run_early_header_idle();
             "geometry_change": run_geometry_change();
+            "held_first_beats": run_held_first_beats();
             default: run_fields();
         endcase
     end

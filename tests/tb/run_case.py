@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 RUNS = ["workload", "core_reset", "ctl_reset", "out_backpressure", "clamps",
         "table_reload", "early_header_idle", "stripe_edges", "odd_width", "stripe_caches", "random_stalls",
-        "geometry_change"]
+        "geometry_change", "held_first_beats"]
 
 
 def design_files():
