@@ -194,6 +194,8 @@ proc trunk_columns {root_x first last} {
 }
 
 # Loads of a release net, through the buffers that the placement steps put on it
+# An inverter on the release net feeds data pins (registers that sample the reset), so it counts as one of
+# them and keeps its own fanout.
 proc release_loads {net} {
     set loads {}
     set buffers {}
@@ -212,8 +214,6 @@ proc release_loads {net} {
                 set next [[$inst findITerm X] getNet]
                 lappend nets $next
                 lappend pending $next
-            } elseif {[regexp {__(inv|clkinv)} $master]} {
-                error "reset trees: inverter [$inst getName] on the release net [$net getName]"
             } else {
                 lappend loads $iterm
             }

@@ -288,7 +288,8 @@ module frc #(
     // Field timing status
 
     frc_field_timer u_field_timer (
-        .clk            (gclk_out),
+        .clk            (clk),
+        .gclk           (gclk_out),
         .rst_n          (core_rst_n),
         .ctl_clk        (ctl_clk),
         .ctl_rst_n      (ctl_rst_n_sync),

@@ -52,16 +52,22 @@ module frc_coef (
             access_issue <= 1'b0;
             access_data <= 1'b0;
             access_done <= 1'b0;
-            coef_ack <= 1'b0;
         end else begin
             access_issue <= access_start;
             access_data <= access_issue;
             access_done <= access_data;
-            if (access_done) begin
-                coef_ack <= 1'b1;
-            end else if (!coef_req) begin
-                coef_ack <= 1'b0;
-            end
+        end
+    end
+
+    // Several control registers read coef_ack, so the core reset clears it at a clock edge. An
+    // asynchronous clear could reach some of them before the control edge and others after it.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            coef_ack <= 1'b0;
+        end else if (access_done) begin
+            coef_ack <= 1'b1;
+        end else if (!coef_req) begin
+            coef_ack <= 1'b0;
         end
     end
 

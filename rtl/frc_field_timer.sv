@@ -5,6 +5,7 @@
 // sets OVERRUN, and the control half keeps the budget and the flag.
 module frc_field_timer (
     input  logic        clk,
+    input  logic        gclk,
     input  logic        rst_n,
     input  logic        ctl_clk,
     input  logic        ctl_rst_n,
@@ -43,7 +44,7 @@ module frc_field_timer (
     assign count_before = fld_start ? 24'd0 : count;
     assign count_now = (count_before == COUNT_MAX) ? COUNT_MAX : count_before + 24'd1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
         if (fld_active) begin
             count <= count_now;
         end
@@ -52,7 +53,9 @@ module frc_field_timer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The control domain reads the whole word, so the core reset clears it at an edge of the free
+    // clock, and a read returns either the old length or 0.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             field_cycles <= 24'd0;
         end else if (out_field_done) begin
@@ -64,7 +67,7 @@ module frc_field_timer (
     assign budget_now = fld_start ? budget : field_budget;
     assign pass = fld_active && (count_before == budget_now) && (count_before != COUNT_MAX);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             pass_held <= 1'b0;
         end else begin

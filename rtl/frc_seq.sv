@@ -76,6 +76,7 @@ module frc_seq (
     logic [3:0]  staged_blocks;
     logic       start;
     logic       field_work;
+    logic       skip_due;
     logic       busy_intake;
     logic       busy_front;
     logic       busy_back;
@@ -147,7 +148,6 @@ module frc_seq (
         if (!rst_n) begin
             fld_start <= 1'b0;
             fld_active <= 1'b0;
-            st_field_count <= 16'd0;
         end else begin
             fld_start <= start;
             if (start) begin
@@ -155,13 +155,27 @@ module frc_seq (
             end else if (out_field_done) begin
                 fld_active <= 1'b0;
             end
+        end
+    end
+
+    // Status for the control domain
+    // The control domain reads these in several registers and as parts of one word, so the core
+    // reset clears them at a clock edge. st_field_active is a copy of fld_active for that reason.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            st_field_active <= 1'b0;
+            st_field_count <= 16'd0;
+        end else begin
+            if (start) begin
+                st_field_active <= 1'b1;
+            end else if (out_field_done) begin
+                st_field_active <= 1'b0;
+            end
             if (out_field_done) begin
                 st_field_count <= st_field_count + 16'd1;
             end
         end
     end
-
-    assign st_field_active = fld_active;
 
     // Field copies
 
@@ -187,7 +201,10 @@ module frc_seq (
     // Gate enables
 
     assign field_work = fld_active | start_due;
-    assign busy_intake = field_work | mv_valid | cur_valid | prv_valid | cur_busy | prv_busy;
+    // Held first beats are no work for the intake, since they wait in the port buffers on the
+    // ungated clock. Only a skip needs the gate, to drop the stream that is behind.
+    assign skip_due = all_waiting & ~numbers_match;
+    assign busy_intake = field_work | skip_due | mv_valid | cur_valid | prv_valid | cur_busy | prv_busy;
     assign busy_front = busy_intake | front_busy;
     assign busy_back = busy_front | back_busy | (ctl_alive & coef_req);
     assign busy_out = field_work | out_busy;

@@ -353,6 +353,7 @@ module frc_win_in #(
         end
     end
 
-    assign busy = fld_pending | head_valid | capture_valid | wr_valid | skid_valid | (state == PREP) | (state == LOAD);
+    // A first beat held for the sequencer is no work, because the port buffer runs on the ungated clock.
+    assign busy = fld_pending | (head_valid & ~mark_valid) | capture_valid | wr_valid | skid_valid | (state == PREP) | (state == LOAD);
 
 endmodule
