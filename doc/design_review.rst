@@ -593,9 +593,9 @@ requirements, the specification and the interface description alone.
        covers the derate.
      - The power check on the ECO's netlist and sign-off setup at ss.
    * - R64
-     - Paths from the reset pins are bounded by a whole cycle, so a control
-       reset anywhere in the start cycle, not only at its end, can mix the
-       budget copy.
+     - Paths from the reset pins are bounded by half a cycle (13.333 ns from
+       ``ctl_rst_n``), so a control reset anywhere in the start cycle, not only
+       at its end, can mix the budget copy.
      - low
      - Reworded to a control reset during the start cycle.
      - None.

@@ -233,8 +233,9 @@ record ``eco_field_timer``, and of release 1.2, ``signoff_routed_33_gates``):
      - 1.90 ns
 
 The resets are asynchronous and active low, and each may be asserted alone.
-The block synchronizes their release, so a transfer may be offered from the
-first cycle after a reset input rises and is taken two to three cycles later.
+The block synchronizes their release. No transfer is taken at the first two
+edges of a clock after its reset input rises, and a transfer offered from the
+first of them is taken by the fourth.
 A core reset (``rst_n``) alone drops the field in progress, the queues, the
 output FIFO and any held header or window beat, and keeps the registers and
 the coefficient table. The sources may carry on sending, and the block
@@ -251,7 +252,10 @@ The motion estimator and the frame store must number the fields modulo 16,
 with the same number in the header (``mv_data[15:12]``) and in the first beat of
 both windows (``tdata[63:60]``). The block starts a field only when the three
 numbers agree, and after a core reset alone it drops whatever stream is behind
-until they do (Pileus-FRC specification, Field numbers). Sources that send 0
+until they do (Pileus-FRC specification, Field numbers). This holds while no
+window stream is more than 7 fields ahead of the header or more than 8 behind
+it. A window 8 fields ahead is dropped as if it were 8 behind, and larger
+offsets pair fields whose numbers agree modulo 16. Sources that send 0
 for every field still work, but then a core reset alone can pair the vectors
 of one field with the windows of another for good.
 

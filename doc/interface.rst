@@ -240,6 +240,13 @@ reset, modulo 65,536. Values outside the legal geometry (specification, field
 geometry) give an undefined output but never stop the block from accepting a
 core reset.
 
+STATUS is sampled at the ``ctl_clk`` edge that accepts the read. FIELD_ACTIVE
+and FIELD_COUNT are the core's values at that edge (from before an edge that
+both clocks share, or from after it in a simulation without delays), and a core
+reset clears them at the first ``clk`` edge after it asserts, as it clears
+FIELD_CYCLES. CORE_IN_RESET, and the core term of TABLE_WRITABLE, change at the
+second ``ctl_clk`` edge after the core's synchronized reset changes.
+
 A write to FIELD_SIZE or STRIPE_BLOCKS is used from the next field start on,
 and the field in progress keeps its copy. A header taken early does not fix the
 geometry of its field. To change the geometry at a known field, software sets
@@ -285,7 +292,7 @@ The control domain's flops then take the core registers' values from before
 that edge, as the timing of the paths between the domains ensures. A
 simulation without delays, in which ``ctl_clk`` lags, takes the new values
 instead, so there a pass in a cycle that begins at a ``ctl_clk`` edge sets
-OVERRUN at that edge, one core cycle earlier. The rows below give both outcomes
+OVERRUN at that edge, two core cycles (one ``ctl_clk`` cycle) earlier. The rows below give both outcomes
 where they differ. It then stays set until software writes 1 to bit 0. A write of 0 leaves
 it. A field that ends in the cycle in which it passes its budget sets OVERRUN
 and leaves a FIELD_CYCLES of its budget plus one. A field whose length equals
@@ -302,16 +309,21 @@ only whether that field sets OVERRUN is affected.
 
 Coefficient words have no reset value. An access to a coefficient word waits
 until no field is active, so its response can take as long as the rest of the
-field in progress.
+field in progress. With no field active, the core out of reset and no other
+coefficient access ahead, the response rises at the fourth ``ctl_clk`` edge
+after the edge that accepts the access.
 
 Timing of transfers
 -------------------
 
 * A write completes when both the address and the data have been accepted; the
-  block accepts them together. The response follows one cycle later for a
-  register and after the core's acknowledgement for a coefficient word.
-* A read returns data one cycle after the address for a register, and after the
-  core's acknowledgement for a coefficient word.
+  block accepts them together. For a register, ``bvalid`` rises at the
+  ``ctl_clk`` edge that accepts the transfer, so the response can be taken at
+  the next edge. For a coefficient word it rises after the core's
+  acknowledgement.
+* For a register read, ``rvalid`` rises with the read data at the edge that
+  accepts the address, so the data can be taken at the next edge. For a
+  coefficient word it rises after the core's acknowledgement.
 * One write and one read can be in progress at the same time.
 
 Where requests meet
@@ -325,7 +337,7 @@ Where requests meet
    * - a read and a write of one register in the same cycle
      - the read returns the value before the write
    * - a coefficient read and write both pending
-     - when both arrive in the same cycle, or both wait for a field to end, the write is performed first and a read of the same word returns the new value; a read taken one control cycle before the write is performed first and returns the old value
+     - when both arrive in the same cycle, or both wait for a field to end, the write is performed first and a read of the same word returns the new value; a read taken one control cycle before the write is performed first and returns the old value; at any other spacing the access accepted first is performed first
    * - a coefficient access or TABLE_LOAD set while a field is active
      - the field finishes with the old table, the access follows, and no new field starts until the access is done and TABLE_LOAD is clear
    * - a header while a field is active
@@ -353,17 +365,17 @@ Where requests meet
    * - transfers while a domain is in reset
      - every ready and valid of that domain is low and no transfer is accepted
    * - the first cycle after a reset ends
-     - the block may accept a transfer from the first cycle after its synchronized release, which is two cycles after the reset input is released; an earlier offer waits
+     - no transfer is taken at the first two edges of its clock after the reset input rises, and a transfer offered from the first of them is taken by the fourth
    * - a core reset during a coefficient access
-     - the access is held and completes after the core leaves reset
+     - the access is held and completes after the core leaves reset, with exactly one response; if the core reset asserts as the acknowledgement is taken, the transfer completes at once or after the reset, and the word may be written twice with the same value
    * - a control reset during a coefficient access
      - the access is dropped without a response; if the core has already written the word, the word holds the new value
    * - beats after a core reset
      - vector beats are discarded until a header and window beats until a beat with ``tuser``, and the field numbers then decide at which field the streams meet
    * - vector and window beats of the next field
-     - taken only once the field in progress has at most 17 pixels still to leave (the 16-entry output FIFO and the output register)
+     - taken only once the field in progress has at most 17 of its pixels not yet accepted on ``m_out`` before the edge that takes the beat (the 16-entry output FIFO and the output register)
    * - an idle block
-     - when no field is in progress and no input valid has been high for 8 cycles, ``mv_ready``, ``s_cur_tready`` and ``s_prv_tready`` are low (the intake gate is closed); a header offered to the idle block waits at most 2 cycles for ``mv_ready``
+     - when no field is in progress and no input valid has been high in the current cycle or the 7 before it, ``mv_ready``, ``s_cur_tready`` and ``s_prv_tready`` are low (the intake gate is closed), whichever first beats of the next field are held, unless all three are held with different field numbers and a stream is being dropped; a header offered to the idle block waits at most 2 cycles for ``mv_ready``
    * - a pass of the budget and a write of 1 to OVERRUN that take effect at the same ``ctl_clk`` edge
      - OVERRUN stays set
    * - a write to FIELD_BUDGET around the start of a field
@@ -376,7 +388,7 @@ Where requests meet
      - OVERRUN is set and FIELD_CYCLES is the budget plus one
    * - a core reset that asserts in the cycle of a pass or in the cycle after
      - the order is free: OVERRUN may or may not be set by that pass
-   * - a read of FIELD_CYCLES accepted as a core reset asserts
-     - the read returns the old length or 0
+   * - a read of FIELD_CYCLES or STATUS accepted as a core reset asserts
+     - the read returns the values before the reset or those after it (FIELD_CYCLES the old length or 0), never a mixture of the two
    * - ``m_out_tready`` low
      - the pipeline fills the 16-entry output FIFO and the front end stops issuing; no pixel is lost

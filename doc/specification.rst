@@ -194,8 +194,9 @@ The motion estimator and the frame store number the fields modulo 16. The
 header and the first beat of both windows of one field carry the same number
 ``f``. Between fields each window intake takes beats and drops them until one
 with ``tuser`` set, and holds that beat. The vector intake holds the next
-header in the next-field register. A field starts only when the held header and
-the two held beats carry the same number.
+header in the next-field register. The numbers are compared once the header
+and both first beats are held, and a field starts only when all three carry the
+same number.
 
 When the numbers differ, each stream that is behind drops what it holds,
 together with the rest of that field, and waits for the start of its next
@@ -211,9 +212,12 @@ The comparison is repeated until the three numbers agree. For example, after a
 core reset the vector link may next deliver header 6 while both windows restart
 at field 5, because header 5 had been taken before the reset. Both windows then
 drop field 5, and field 6 starts with its own header, vectors and windows. The
-header only moves on while a window is ahead of it, so the streams always meet
-at the first field that all three deliver. Sources that number every field 0
-lose this protection but otherwise work as before.
+header only moves on while a window is ahead of it, so the streams meet at the
+first field that all three deliver, as long as no window is more than 7 fields
+ahead of the header or more than 8 behind it. A window 8 fields ahead counts as
+8 behind and is dropped, and larger offsets pair fields whose numbers agree
+modulo 16. Sources that number every field 0 lose this protection but otherwise
+work as before.
 
 Output stream
 -------------
@@ -229,11 +233,21 @@ A field can start when the sequencer is idle, the header and both first window
 beats wait with the same field number, the control domain is out of reset, the
 table-load bit is clear and no coefficient access is pending. In the first cycle
 in which all of this holds, the sequencer copies the geometry registers into a
-staging register. The field starts three cycles later if the condition has held
-throughout, and the copy is then taken over with the header's phase and
-parity. Otherwise the copy is discarded and taken again once the condition
-holds. Every unit uses only the field's copies, so a register write never
-changes a field in progress.
+staging register. If the condition has held throughout, the fourth cycle after
+that one is the field's start cycle (``fld_start`` high, FIELD_ACTIVE first 1),
+and the copy is then taken over with the header's phase and parity. Otherwise
+the copy is discarded and taken again once the condition holds. Every unit uses
+only the field's copies, so a register write never changes a field in progress.
+The first cycle of the condition begins at the edge that takes the last of the
+header and the two first window beats. At the ports, when nothing else holds the
+start off, the start cycle therefore begins four ``clk`` edges after that edge,
+and ``mv_ready`` rises at the fifth.
+
+A coefficient access counts as pending from the third ``clk`` edge after the
+``ctl_clk`` edge that accepts it. A field whose start cycle begins at one of the
+two edges before that still starts, and the access waits for that field to end.
+A write that sets TABLE_LOAD holds off every field whose start cycle begins
+after the edge that accepts it.
 
 The wait protects the copy against a control reset. That reset clears the
 registers at once, asynchronously, while the core sees it only through a
@@ -279,7 +293,8 @@ the last pixel can wait behind earlier ones, and the port length is then at
 least FIELD_CYCLES and at most FIELD_CYCLES plus the number of those cycles.
 
 A unit of its own, the field timer, holds the new registers. Its core half runs
-on the output group's gated clock. The output group's enable includes the
+on the output group's gated clock, except FIELD_CYCLES, which runs on the free
+clock so that a core reset can clear it at a clock edge (Resets). The output group's enable includes the
 active flag and the start condition, with the hang-over of three cycles, so the
 gate is open from before a field starts until at least three cycles after it
 ends, and every change of the core half falls in a cycle with the gate open.
@@ -334,14 +349,14 @@ FIELD_BUDGET to 1,250,000 and OVERRUN to 0 and leaves the core half alone, so
 the running field keeps its count and its budget. A pass while the control
 domain is in reset is lost. The budget is copied from the other domain without
 the staging that protects the geometry (Field sequence), and paths from the
-reset pins are bounded by a whole cycle, so a control reset that asserts during
+reset pins are bounded by half a cycle (Resets), so a control reset that asserts during
 a field's start cycle can give that field a budget that mixes old and default
 bits. Only whether that field sets OVERRUN can then be wrong, and software that
 resets the control domain sets the budget again anyway. A core reset that
 asserts in the cycle of a pass or the cycle after can clear the pass register
 before the ``ctl_clk`` edge that would take it, so such a pass may or may not
-set OVERRUN, and a read of FIELD_CYCLES accepted as a core reset asserts
-returns the old length or 0.
+set OVERRUN. FIELD_CYCLES is cleared at a ``clk`` edge (Resets), so a read of
+it accepted as a core reset asserts returns the old length or 0.
 
 Pipeline
 --------
@@ -891,6 +906,51 @@ Each domain's reset state reaches the other through a two-flop synchronizer,
 and a domain takes requests or configuration from the other only while that
 flag says the other side is out of reset.
 
+That flag falls two edges after the reset, so it cannot guard a value that the
+reset itself clears. Where the control domain reads a core value in several
+registers, or as bits of one word, an asynchronous clear could reach some of
+them before a ``ctl_clk`` edge and others after it. A response could then be
+lost or given twice, or a read could return a word of old and cleared bits. The
+core reset therefore clears the four values that the control domain reads this
+way at a ``clk`` edge, in registers on the free clock that sample the
+synchronized reset, and the control domain reads them over ordinary
+synchronous paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core value
+     - control registers that read it
+   * - acknowledgement of a coefficient access (``coef_ack``)
+     - the request, both pending flags, both response valids and the read data
+   * - field-active flag for the control domain (``st_field_active``)
+     - STATUS bits 0 and 1, and the reload of a waiting request (``coef_we``,
+       ``coef_entry``, ``coef_word``)
+   * - FIELD_COUNT (``st_field_count``)
+     - 16 bits of the read data
+   * - FIELD_CYCLES (``field_cycles``)
+     - 24 bits of the read data
+
+The status flag is a copy of the sequencer's ``fld_active``, which keeps its
+asynchronous clear for the core's own units. The register that samples the
+reset is the only one that can go metastable, and the control domain reads it
+no earlier than the next core edge, about 13 ns later. A read accepted as a
+core reset asserts therefore returns the values of before the reset or those
+after it, and a coefficient access whose acknowledgement is cleared is either
+completed at once or held and performed again after the reset, with one
+response in both cases.
+
+The other core values that the control domain reads need no change. The
+budget pass (``pass``, from ``fld_active``, and its register ``pass_held``)
+reaches only OVERRUN, a single register, so a core reset at a pass sets it or
+not, as the interface allows. The read data of a coefficient word has no reset
+and is loaded only with the acknowledgement. In the other direction, the core
+copies the configuration only after three cycles of a live control domain
+(Field sequence), and a control reset that clears the request as the core
+starts an access can only let the core write the held word into its own row,
+since the access registers have no reset. The budget that a field copies in
+its start cycle is the one value left unguarded (Field timing status).
+
 The release meets a clock only at the synchronizers, so the constraints check
 no hold from the reset ports. They bound every path from a reset port by a
 maximum delay from the pin, without clock latency, of half its clock's cycle
@@ -911,6 +971,15 @@ condition holds until the field ends, so all four gates are open throughout a
 field and for at least three cycles after it. The sequencer, the gate enables and each port's ready and capture
 registers stay off the root gates. A ready is low while its group is gated,
 and a valid on any input or a pending coefficient access opens the gates.
+
+A header or first window beat held for the next field is no work, because it
+waits in its port buffer on the ungated clock. Between fields the gates
+therefore close once the inputs are quiet, whichever of the three are held,
+until a valid opens them again or the start condition holds. When all three
+are held and their field numbers differ, the stream that is behind must be
+dropped, and the sequencer counts that as intake work until the skip is done.
+A window beat held without ``tuser`` between fields is work too, since the
+intake drops it on the gated clock.
 The control domain has its own gate, opened by AXI4-Lite activity.
 
 Below the root gates, release 1.2 has synthesis put a gate on each register
@@ -2808,9 +2877,9 @@ reset runs, port clocks, power and floorplan).
 Source changes after freeze
 ---------------------------
 
-The RTL was frozen at commit 394bb0e. The field timer of release 1.3, with its
-hookup in the register port and the top level, is the only change since, and
-it enters the source exactly as release 1.3 shipped it. Release 1.3 kept the
+The RTL was frozen at commit 394bb0e. The first change since is the field
+timer of release 1.3, with its hookup in the register port and the top level,
+which entered the source exactly as release 1.3 shipped it. Release 1.3 kept the
 frozen RTL and carried the timer as a patch, because its layout was closed
 and the change went in as an ECO. The next layout is rebuilt from synthesis,
 and the testbench that reads the three registers is now the project's own, so
@@ -2820,3 +2889,23 @@ patch is gone. Synthesis of the folded RTL for sky130 gives 29,871 cells and
 equivalence reference. Function, ports and registers are those of release 1.3.
 Any further change to the RTL needs a reason from a report, a review or a
 failing test, and is listed here with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The core reset clears the coefficient acknowledgement, a status copy of
+       the field-active flag, FIELD_COUNT and FIELD_CYCLES at a ``clk`` edge
+       instead of asynchronously, and FIELD_CYCLES moves to the free clock
+     - A report showed that an asynchronous clear of the acknowledgement can
+       reach some control registers before a ``ctl_clk`` edge and others after
+       it, which loses a response or gives two, and that a read of these words
+       as the reset asserts can mix old and cleared bits (Resets). The check
+       ``make check_reset_crossings`` fails on the RTL before the change.
+   * - A held first beat of the next field no longer counts as intake work
+     - A report showed the intake, front-end and back-end gates held open
+       through blanking while some but not all first beats of the next field
+       waited, against the idle row of the interface and the idle power cap
+       (Idle and clock gating). The testbench run ``held_first_beats`` fails
+       on the RTL before the change.
