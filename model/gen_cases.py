@@ -397,6 +397,19 @@ def case_geometry_change():
     return Case(width, height, n, [smooth_table()], fields)
 
 
+def case_geometry_change_count():
+    # Streamed after geometry_change without a reset, so the numbers go on from its field 2
+    rng = random.Random(1014)
+    width, height, n = 20, 16, 2
+    pictures = [random_picture(rng, width, height) for _ in range(129)]
+    fields = []
+    for k in range(128):
+        phase = rng.randrange(256)
+        vectors = field_vectors(rng, "smooth", width, height, phase)
+        fields.append(FieldInput(phase, (k + 1) % 2, 0, vectors, pictures[k + 1], pictures[k], 0))
+    return numbered(Case(width, height, n, [smooth_table()], fields), 3)
+
+
 def case_held_first_beats():
     settings = [(120, 0, 0), (32, 1, 0), (200, 0, 0), (88, 1, 0), (160, 0, 0), (16, 1, 0), (232, 0, 0),
                 (64, 1, 0), (144, 0, 0), (104, 1, 0)]
@@ -427,6 +440,7 @@ CASES = {
     "stripe_caches": case_stripe_caches,
     "workload": case_workload,
     "geometry_change": case_geometry_change,
+    "geometry_change_count": case_geometry_change_count,
     "held_first_beats": case_held_first_beats,
 }
 
@@ -502,7 +516,7 @@ def main():
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))
 
-    print("%-18s %8s %6s %7s %7s %6s" % ("case", "pixels", "mv", "cur", "prv", "time"))
+    print("%-22s %8s %6s %7s %7s %6s" % ("case", "pixels", "mv", "cur", "prv", "time"))
     for name in names:
         started = time.time()
         case = builders[name]()
@@ -513,7 +527,7 @@ def main():
                     sys.exit("%s: q changes by %d between pixels" % (name, step))
         parent = args.out or ROOT / ("build/cases" if name in ON_DEMAND else "tests/cases")
         sizes = write_case(name, case, parent / name, args.taps)
-        print("%-18s %8d %6d %7d %7d %5.1fs" % ((name,) + sizes + (time.time() - started,)))
+        print("%-22s %8d %6d %7d %7d %5.1fs" % ((name,) + sizes + (time.time() - started,)))
 
 
 if __name__ == "__main__":

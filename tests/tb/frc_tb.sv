@@ -6,7 +6,7 @@ module frc_tb #(
     parameter int TAPS = 4
 );
 
-    localparam int MAX_FIELDS = 24;
+    localparam int MAX_FIELDS = 136;
     localparam int MAX_TABLES = 4;
     localparam int TABLE_WORDS = 768;
     // Deep enough for one 1080i field (the hd1080i run)
@@ -216,7 +216,8 @@ module frc_tb #(
 
     // Case data
 
-    logic [31:0] config_words [256];
+    logic [31:0] config_words [11 + 9 * MAX_FIELDS];
+    logic [31:0] spare_table [TABLE_WORDS];
     logic [31:0] coef_words [MAX_TABLES * TABLE_WORDS];
     logic [33:0] out_beats [OUT_DEPTH];
 
@@ -305,6 +306,90 @@ module frc_tb #(
 
         $display("frc_tb: run %s, %0d x %0d, n = %0d, %0d fields, %0d output beats",
                  test_name, width, height, blocks, field_count, out_start[field_count]);
+    endtask
+
+    // Fields of a second case, streamed after those of the first without a reset
+    int appended_from = -1;
+
+    task automatic append_case(input string name);
+        string folder;
+        string path;
+        int first;
+        int count;
+        int tables;
+        int starts [4];
+
+        folder = {case_dir, "/", name};
+        path = {folder, "/config.hex"};
+        if (!exists(path)) begin
+            fail($sformatf("no case data at %s", path));
+        end
+        $readmemh(path, config_words);
+        count = config_words[3];
+        tables = config_words[4];
+        if (config_words[5] != TAPS) begin
+            fail($sformatf("%s holds output for TAPS_PER_FIELD %0d, the block is built with %0d",
+                           path, config_words[5], TAPS));
+        end
+        if (count < 1 || field_count + count > MAX_FIELDS || tables < 1 || tables > table_count) begin
+            fail($sformatf("%s: %0d fields and %0d tables do not fit after %0d fields and %0d tables", path, count,
+                           tables, field_count, table_count));
+        end
+
+        first = field_count;
+        starts = '{mv_start[first], cur_start[first], prv_start[first], out_start[first]};
+        for (int k = 0; k <= count; k++) begin
+            table_of[first + k] = config_words[6 + 5 * k];
+            mv_start[first + k] = starts[0] + config_words[7 + 5 * k];
+            cur_start[first + k] = starts[1] + config_words[8 + 5 * k];
+            prv_start[first + k] = starts[2] + config_words[9 + 5 * k];
+            out_start[first + k] = starts[3] + config_words[10 + 5 * k];
+        end
+        for (int k = 0; k < count; k++) begin
+            width_of[first + k] = config_words[11 + 5 * count + 4 * k];
+            height_of[first + k] = config_words[12 + 5 * count + 4 * k];
+            blocks_of[first + k] = config_words[13 + 5 * count + 4 * k];
+            number_of[first + k] = config_words[14 + 5 * count + 4 * k];
+        end
+        field_count = first + count;
+        if (mv_start[field_count] > MV_DEPTH || cur_start[field_count] > CUR_DEPTH ||
+            prv_start[field_count] > PRV_DEPTH || out_start[field_count] > OUT_DEPTH) begin
+            fail($sformatf("case %s with %s is larger than the bench's buffers", test_name, name));
+        end
+
+        // A skip at the seam would drop fields, so the numbers must go on by one.
+        if (number_of[first] != (number_of[first - 1] + 1) % 16) begin
+            fail($sformatf("%s starts at field number %0d, after field number %0d", name, number_of[first],
+                           number_of[first - 1]));
+        end
+
+        // The run loads no table for these fields, so each table must match the first case's.
+        for (int t = 0; t < tables; t++) begin
+            path = $sformatf("%s/coef%0d.hex", folder, t);
+            if (!exists(path)) begin
+                fail($sformatf("no coefficient table at %s", path));
+            end
+            $readmemh(path, spare_table);
+            for (int word = 0; word < TABLE_WORDS; word++) begin
+                if (spare_table[word] !== coef_value(t, word)) begin
+                    fail($sformatf("table %0d of %s differs from that of %s at word %0d", t, name, test_name, word));
+                end
+            end
+        end
+
+        foreach (path_of_stream[i]) begin
+            if (!exists({folder, path_of_stream[i]})) begin
+                fail($sformatf("no stream file at %s%s", folder, path_of_stream[i]));
+            end
+        end
+        u_mv.load({folder, "/mv.hex"}, starts[0]);
+        u_cur.load({folder, "/cur.hex"}, starts[1]);
+        u_prv.load({folder, "/prv.hex"}, starts[2]);
+        $readmemh({folder, "/out.hex"}, out_beats, starts[3]);
+        appended_from = first;
+
+        $display("frc_tb: %s appended as fields %0d to %0d, %0d output beats in all", name, first, field_count - 1,
+                 out_start[field_count]);
     endtask
 
     // Field, stripe, line and column of an output beat
@@ -2881,12 +2966,14 @@ module frc_tb #(
     endtask
 
     // Field 1's geometry written during field 0 after its header was taken, and field 2's
-    // geometry written between TABLE_LOAD and its clearing while field 2 waits
+    // geometry written between TABLE_LOAD and its clearing while field 2 waits. The fields of
+    // geometry_change_count then take FIELD_COUNT past 128.
     task automatic run_geometry_change();
         logic [31:0] value;
 
-        if (field_count != 3) begin
-            fail($sformatf("the geometry_change run needs 3 fields, the case has %0d", field_count));
+        if (appended_from != 3 || field_count < 129) begin
+            fail($sformatf("the geometry_change run needs 3 fields and at least 126 more, the cases have %0d and %0d",
+                           appended_from, field_count - appended_from));
         end
         out_limit = out_start[2];
         u_mv.stop = mv_start[1] + 1;
@@ -2930,7 +3017,21 @@ module frc_tb #(
         out_limit = out_start[3];
         wait_output(out_start[3]);
         expect_field_cycles(2, 1'b1);
-        finish_run(3);
+        idle(100);
+        expect_status(0, 0, 3, "STATUS after field 2");
+
+        // Small fields back to back, FIELD_COUNT read halfway through each
+        program_geometry(3);
+        out_limit = out_start[field_count];
+        stream(3, field_count);
+        for (int k = 3; k < field_count; k++) begin
+            wait_output(out_start[k] + (out_start[k + 1] - out_start[k]) / 2);
+            expect_status(0, 1, fields_done, $sformatf("STATUS halfway through field %0d", k));
+            wait_output(out_start[k + 1]);
+            expect_field_cycles(k, 1'b1);
+        end
+        $display("frc_tb: FIELD_COUNT read halfway through fields 3 to %0d", field_count - 1);
+        finish_run(field_count);
     endtask
 
     // Main
@@ -2973,6 +3074,9 @@ module frc_tb #(
         endcase
 
         read_case();
+        if (test_name == "geometry_change") begin
+            append_case("geometry_change_count");
+        end
         setup(test_name == "odd_width");
 
         case (test_name)

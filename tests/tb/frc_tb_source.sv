@@ -28,8 +28,8 @@ module frc_tb_source #(
         data = '0;
     end
 
-    task automatic load(input string path);
-        $readmemh(path, beats);
+    task automatic load(input string path, input int first = 0);
+        $readmemh(path, beats, first);
     endtask
 
     // Offer beats below stop in order, with random gaps
