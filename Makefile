@@ -185,19 +185,19 @@ $(FLOW_DIR)/8_cts_repair.odb: $(LAYOUT_STAMPS)/cts_repair.sha
 
 global_route: $(FLOW_DIR)/9_global_route.odb
 $(LAYOUT_STAMPS)/global_route.sha: FORCE $(FLOW_DIR)/8_cts_repair.odb
-	$(call stamp,global_route,flow/global_route.tcl flow/port_trees.tcl $(LAYOUT_TREES) $(FLOW_DIR)/8_cts_repair.odb,$(LAYOUT_STAMPS))
+	$(call stamp,global_route,flow/global_route.tcl flow/port_trees.tcl flow/antennas.tcl $(LAYOUT_TREES) $(FLOW_DIR)/8_cts_repair.odb,$(LAYOUT_STAMPS))
 $(FLOW_DIR)/9_global_route.odb: $(LAYOUT_STAMPS)/global_route.sha
 	$(call layout_step,flow/global_route.tcl,$(REPORTS)/9_global_route.log)
 
 route: $(FLOW_DIR)/10_route.odb
 $(LAYOUT_STAMPS)/route.sha: FORCE $(FLOW_DIR)/9_global_route.odb
-	$(call stamp,route,flow/detail_route.tcl $(LAYOUT_TREES) $(FLOW_DIR)/9_global_route.odb,$(LAYOUT_STAMPS))
+	$(call stamp,route,flow/detail_route.tcl flow/antennas.tcl flow/cell_cuts.tcl $(LAYOUT_TREES) $(FLOW_DIR)/9_global_route.odb,$(LAYOUT_STAMPS))
 $(FLOW_DIR)/10_route.odb: $(LAYOUT_STAMPS)/route.sha
 	$(call layout_step,flow/detail_route.tcl,$(REPORTS)/10_route.log)
 
 eco: $(FLOW_DIR)/11_eco.odb
 $(LAYOUT_STAMPS)/eco.sha: FORCE $(FLOW_DIR)/10_route.odb
-	$(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/port_trees.tcl $(LAYOUT_TREES) $(FLOW_DIR)/10_route.odb,$(LAYOUT_STAMPS))
+	$(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/port_trees.tcl flow/antennas.tcl flow/cell_cuts.tcl $(LAYOUT_TREES) $(FLOW_DIR)/10_route.odb,$(LAYOUT_STAMPS))
 $(FLOW_DIR)/11_eco.odb: $(LAYOUT_STAMPS)/eco.sha
 	$(call layout_step,flow/eco.tcl,$(REPORTS)/11_eco.log)
 

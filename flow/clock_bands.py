@@ -52,6 +52,17 @@ def farthest_even(leaves, y):
     return (east - west) / 2.0
 
 
+def point_along(legs, distance):
+    """The point at a distance along a path of rectilinear legs."""
+    for a, b in legs:
+        leg = abs(b[0] - a[0]) + abs(b[1] - a[1])
+        if distance <= leg:
+            fraction = distance / leg if leg else 0.0
+            return a[0] + (b[0] - a[0]) * fraction, a[1] + (b[1] - a[1]) * fraction
+        distance -= leg
+    return legs[-1][1]
+
+
 def leaf_master(load):
     return next(master for limit, master in LEAF_SIZES if load <= limit)
 
@@ -245,6 +256,8 @@ def main():
                         help="most that a tree cell drives at a leaf node where it drives spread gates (pF)")
     parser.add_argument("--gate-reach", type=float, default=50.0,
                         help="farthest that a spread gate stands from its band's middle line (um)")
+    parser.add_argument("--relay-reach", type=float, default=1400.0,
+                        help="farthest that a leaf driver stands from its spread gate without a relay (um)")
     parser.add_argument("--segment", type=float, default=320.0, help="widest leaf segment of a band tree (um)")
     parser.add_argument("--stage", type=float, default=650.0, help="longest wire that one trunk cell drives (um)")
     args = parser.parse_args()
@@ -410,13 +423,7 @@ def main():
             spine_points.append(length)
 
         def along(distance):
-            for a, b in legs:
-                leg = abs(b[0] - a[0]) + abs(b[1] - a[1])
-                if distance <= leg:
-                    fraction = distance / leg if leg else 0.0
-                    return a[0] + (b[0] - a[0]) * fraction, a[1] + (b[1] - a[1]) * fraction
-                distance -= leg
-            return legs[-1][1] if legs else corners[0]
+            return point_along(legs, distance) if legs else corners[0]
 
         head = plan.cell("%s_head" % tag, BUFFER, *along(min(20.0, length)), source["net"], "heads")
         net = head
@@ -442,7 +449,16 @@ def main():
             for (members, _, load), master in zip(fanouts, masters):
                 fanout = plan.cell("%s_fanout" % entry["tag"], master, gx, gy - 2.72, "@out:" + gate, "spread gate buffers")
                 for leaf in members:
-                    name = plan.cell("%s_leaf" % entry["tag"], leaf["master"], leaf["x"], leaf["y"], fanout, "leaf drivers")
+                    source = fanout
+                    # A leaf driver about 1.6 mm from its gate's buffer saw up to 1.26 ns of slew at ss once
+                    # routed, against the limit of 0.75 ns, so such a leaf gets a relay halfway along its way.
+                    if abs(leaf["x"] - gx) + abs(leaf["y"] - gy) > args.relay_reach:
+                        way = floorplan.way((gx, gy), floorplan.band_of(leaf["y"]), leaf["x"]) + [(leaf["x"], leaf["y"])]
+                        legs = list(zip(way[:-1], way[1:]))
+                        length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in legs)
+                        source = plan.cell("%s_relay" % entry["tag"], BUFFER, *point_along(legs, length / 2.0), fanout,
+                                           "relays")
+                    name = plan.cell("%s_leaf" % entry["tag"], leaf["master"], leaf["x"], leaf["y"], source, "leaf drivers")
                     for sink in leaf["members"]:
                         plan.connect(sink["inst"], sink["pin"], name)
 

@@ -5,7 +5,10 @@ source flow/corners.tcl
 source flow/extract.tcl
 read_db $::env(FLOW_RESULTS)/10_route.odb
 source flow/post_cts.tcl
+source flow/antennas.tcl
+source flow/cell_cuts.tcl
 set reports $::env(FLOW_REPORTS)
+block_hidden_cuts
 
 # Sign-off's own extraction read 2% more slew than ours on two pins that this step had left just under the
 # 0.75 ns limit (at 30%), so the repair here aims 10% under it. The hand-off constraints keep 0.75 ns.
@@ -197,6 +200,7 @@ report_port_trees $reports/port_trees_eco.txt
 # read-back into s_axil_rdata) then missed hold at ff by up to 0.060 ns on ff's own extraction, so a last round
 # repairs hold on the min RC. Setup is met on the max RC already, so this round finds no setup work.
 repair_routed $rules_stem.min.calibre 0 0.05
+repair_routed_antennas $reports/11_eco_antennas_drc.rpt 600
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
@@ -229,4 +233,5 @@ foreach {name layer x1 y1 x2 y2} [expr {[dict exists $hole_fills $variant] ? [di
 
 check_routed $reports/11_eco_drc.rpt $reports/11_eco_wiring.txt
 check_antennas -report_file $reports/11_eco_antennas.txt
+clear_hidden_cuts
 write_db $::env(FLOW_RESULTS)/11_eco.odb

@@ -34,7 +34,9 @@ estimate_parasitics -global_routing
 report_port_trees $reports/port_trees.txt
 
 # Antennas, with a margin below the ratios for what detailed routing adds
+source flow/antennas.tcl
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_held_antennas -ratio_margin 30
 check_antennas -report_file $reports/9_global_route_antennas.txt
 
 # Repair on the estimates of the routes
