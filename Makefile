@@ -540,9 +540,10 @@ check_idle_gate_fault:
 
 # A whole 1080i field through the RTL, in the testbench's own Verilator build
 
-# The stress fields are those whose block vectors differ by up to 24 pixels, which the specification says fit
-# the field slot (Throughput).
-STRESS_FIELDS = alt_h8 alt_h12 alt_v6 alt_h8_v6
+# The stress fields are the corners of the throughput bound in the specification (Throughput), each of which
+# must fit the field slot. The fields of model/gen_stress.py beyond the bound are left out.
+STRESS_FIELDS = alt_h8 alt_h12 alt_v6 alt_h8_v6 alt_h10_v1 alt_h9_v2 alt_h10_v2 alt_h7_v3 alt_h8_v3 alt_h6_v4 alt_h5_v5 \
+                alt_h4_v6_p1 alt_h3_v6_p1
 
 check_field:
 	python3 scripts/check_field.py --out $(CHECKS)/field

@@ -264,9 +264,12 @@ used from the next field start, and the procedure with TABLE_LOAD in the
 interface description fixes the field at which a change applies.
 
 A 1080i field fits its slot at 60 fields per second while neighbouring block
-vectors differ by at most 24 pixels horizontally after scaling (Pileus-FRC
-specification, Throughput). A motion estimator that can deliver larger
-differences over much of a field must limit them, or the field overruns.
+vectors differ by at most 24 pixels horizontally after scaling when they do
+not differ vertically, and by at most 8 pixels when they differ by the whole
+12 lines of the clamp, with steps between (Pileus-FRC specification,
+Throughput). A motion estimator that can deliver larger differences over much
+of a field must limit them, or the field overruns and software repeats the
+previous output field (Field timing status below).
 
 Field timing status
 -------------------
@@ -362,5 +365,6 @@ Both stand in the pending list with their figures.
 * The die is 2503.7 x 1574.0 um (3,940,761 um2), 10% over the goal of
   3,580,000 um2 that the specification's 46% outline sets, because that outline
   does not route on met1 to met4 (run records ``route_46_*`` and ``route_33``).
-* A 1080i field overruns its slot when neighbouring block vectors differ by
-  more than 24 pixels across the whole field (Sources above).
+* A 1080i field overruns its slot when neighbouring block vectors differ
+  across the whole field by more than the bound of Sources above (24 pixels
+  without a vertical difference, 8 pixels with the whole clamp).

@@ -538,6 +538,12 @@ first beat from one macro pair. For a 1080i field these parts add up to
 1,058,600 cycles against the 1,048,409 measured, so about 10,000 cycles of
 them overlap other work. Where the overlap falls was not measured.
 
+The cycle counts in this section are those of the four-tap build. The
+three-tap build reads one previous line fewer, so it runs at the same pixel
+per cycle and takes the same smooth 1080i field, but where the front end stalls
+it can take far fewer cycles (1,048,062 against 1,473,517 for block vectors 32
+pixels apart, RTL of commit f34ef3b).
+
 The limit lies in the blend's slope. When the scaled horizontal displacement
 rises by ``d`` pixels per output pixel, the previous-field samples move
 ``d + 1`` columns per pixel, and each of the four previous lines needs
@@ -546,9 +552,23 @@ field, which also carry its writes, a slope of 2 (neighbouring block columns 16
 pixels apart) still runs at one pixel per cycle, and a slope of 3 (24 pixels
 apart) costs a few stalls per rising span. From a slope of 4 the reads exceed
 the ports, and no arbitration over these macros can keep one pixel per cycle.
-The vertical component only changes which lines are read, and a field whose
-vertical displacements alternate across the whole clamp (12 lines between
-neighbouring block columns) keeps one pixel per cycle.
+
+A vertical difference costs reads as well, because it changes the line that
+each previous-field cache holds. Block vectors that alternate by ``V`` lines
+move the blended vertical displacement by ``V/4`` lines per pixel, so at 6
+lines a new line enters a cache at almost every pixel (1,525,439 over the
+1,036,800 pixels of a field, against one without a vertical difference). The
+caches are chosen by line modulo four, so an entering line takes the cache of a
+line still in use and its beat cannot be prefetched. It is read in the pixel's
+own cycle, and two beats are read when the pixel straddles a beat boundary,
+which it does when the chroma fraction is not zero and its lowest sample is
+not the first of its beat. With block vectors that alternate by ``H`` pixels
+the blended displacement moves in steps of ``H/4`` pixels, so the fraction
+stays zero only when ``H`` is a multiple of 8. That is why the cost does not
+grow with the horizontal difference. At 6 lines, 8 pixels straddle at no pixel
+and 6 pixels at half of them (516,240), and the read stalls then spread evenly
+over both macro pairs, so the limit is the ports' bandwidth and not an
+alignment to one port.
 
 The table gives the cycles of one field in the testbench's ``hd1080i`` run on
 the RTL of commit 1877eec, whose read path is that of the frozen RTL. The
@@ -586,11 +606,64 @@ copy of the testbench with a longer watchdog.
      - 2
      - 1,091,013
 
-A field fits its 1.25 million cycles at 60 fields per second while neighbouring
-block vectors differ by at most 24 pixels horizontally after scaling, at any
-vertical difference within the clamp. Larger differences over a whole field do
-not fit with the six queue macros. Such differences at an object edge cost a
-few stalls each and are absorbed by the margin of about 200,000 cycles.
+The second table gives the bound that the block meets, for each vertical
+difference between neighbouring block vectors after scaling: the horizontal
+difference up to which every field measured fits, the slowest of those fields
+and the first one beyond. The fields alternate from one block column to the
+next and were run on the RTL of commit f34ef3b, whose read path the current RTL
+keeps, at every whole horizontal step from 1 pixel, with the negative vector in
+the even block columns and output parity 0 (``-H`` in the table), and with all
+four combinations of sign and parity at 3 to 6 pixels and 4 to 6 lines. The
+slowest field within each bound is one of the stress fields of ``make
+check_field`` (run record ``throughput_bound``).
+
+.. list-table:: Throughput bound of 1080i fields (1920 x 540, ``n = 12``, one field each)
+   :header-rows: 1
+
+   * - vertical difference
+     - horizontal difference that fits
+     - slowest field within
+     - first field beyond
+   * - none
+     - 24 pixels
+     - +12 pixels: 1,208,457
+     - -13 pixels: 1,285,380
+   * - 2 lines
+     - 20 pixels
+     - -9 pixels, -1 line: 1,175,266
+     - -11 pixels, -1 line: 1,293,926
+   * - 4 lines
+     - 20 pixels
+     - -9 pixels, -2 lines: 1,229,107
+     - -11 pixels, -2 lines: 1,310,064
+   * - 6 lines
+     - 16 pixels
+     - -7 pixels, -3 lines: 1,185,263
+     - -9 pixels, -3 lines: 1,281,370
+   * - 8 lines
+     - 12 pixels
+     - -6 pixels, -4 lines: 1,218,495
+     - -7 pixels, -4 lines: 1,287,580
+   * - 10 lines
+     - 10 pixels
+     - +5 pixels, +5 lines: 1,243,412
+     - -6 pixels, -5 lines: 1,261,312
+   * - 12 lines, the whole clamp
+     - 8 pixels
+     - +3 pixels, +6 lines, parity 1: 1,244,323
+     - +5 pixels, +6 lines, parity 1: 1,274,242
+
+A field therefore fits its 1.25 million cycles at 60 fields per second while
+neighbouring block vectors differ by at most 24 pixels horizontally with no
+vertical difference, 20 pixels with up to 4 lines, 16 with 6, 12 with 8, 10
+with 10 and 8 with the whole 12 lines of the clamp. The bound is not a straight
+line. Some wider fields fit, such as 16 pixels with 12 lines (1,092,056
+cycles), whose 8-pixel steps straddle no beat, but each step of the table is
+the largest below which no field measured overruns. The 24 pixels at any
+vertical difference that this section gave before do not hold, and the miss
+stands in ``signoff/pending``. Larger differences over a whole field do not fit
+the six queue macros. At an object edge they cost a few stalls each and are
+absorbed by the margin of the field slot.
 
 Vector differences beyond 24 pixels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -846,10 +919,10 @@ and +32 at 1.38 million cycles or more, and even they fill 66.6% of the 46%
 outline. From 20 beats every field fits its cycles, but the block then needs
 73.5% of the 46% outline, which does not route at 45.7%, or a die 32% over the
 limit at 33%, and its pixel select no longer fits the nine-cycle pipeline
-without 960 more flops. The block therefore keeps its three-beat caches. A
-field fits while neighbouring block vectors differ by at most 24 pixels
-horizontally after scaling, and larger differences at object edges are absorbed
-by the margin of about 200,000 cycles.
+without 960 more flops. The block therefore keeps its three-beat caches, and
+fields fit up to the bound of Throughput (24 pixels without a vertical
+difference, 8 pixels with the whole clamp). Larger differences at object edges
+are absorbed by the margin of the field slot.
 
 Coefficient access
 ------------------

@@ -82,8 +82,9 @@ Checks
      - two delay cells before the clock pin of one port register
    * - ``check_field``
      - Run ``hd1080i`` of the testbench in Verilator on the RTL, one whole
-       1920 x 540 field, smooth and then the four stress fields whose block
-       vectors differ by up to 24 pixels
+       1920 x 540 field, smooth and then the thirteen stress fields at the
+       corners of the throughput bound (Pileus-FRC specification,
+       Throughput)
      - Every beat of each field matches the model and each field takes at
        most 1,250,000 cycles
      - the field's last expected beat changed
@@ -761,10 +762,14 @@ Known gaps
 These are left open or only partly covered, and each is stated where it
 matters as well.
 
-* Fields whose neighbouring block vectors differ by more than 24 pixels
-  across the whole field overrun the 1.25 million cycles (``alt_h16`` takes
-  1,482,978 and ``alt_h32`` 1,634,963, RTL of 394bb0e). They are listed in
-  ``signoff/pending`` and are not part of ``check_field``.
+* Fields whose neighbouring block vectors differ by more than the throughput
+  bound across the whole field overrun the 1.25 million cycles (``alt_h16``
+  takes 1,482,978 and ``alt_h32`` 1,634,963, RTL of 394bb0e, and
+  ``alt_h5_v6_p1`` 1,274,242, RTL of f34ef3b). They are listed in
+  ``signoff/pending`` and are not part of ``check_field``. The bound was
+  measured with one sign and parity at most steps (Pileus-FRC specification,
+  Throughput), so a field of another sign or parity just inside it may take
+  more cycles than the table's slowest.
 * Six mutants survive the bench in the sign-off's draw on the folded RTL
   (RTL and bench of commit c4b64b6, unchanged at 1c2485e), three of the 30
   drawn over all modules and three of the 20 in control logic. The draw sets

@@ -16,18 +16,44 @@ import gen_cases
 
 WIDTH, HEIGHT, BLOCKS = 1920, 540, 12
 PHASE = 128
-PARITY = 0
 
-# Scaled displacement in pixels (horizontal) and field lines (vertical)
+# Scaled displacement in pixels (horizontal) and field lines (vertical) of the even block columns,
+# whose negative goes to the odd ones, and the output parity. Each field added for the throughput bound
+# takes the sign and parity that cost most at its corner among those measured.
 STRESS = {
-    "alt_h4": (4, 0),
-    "alt_h8": (8, 0),
-    "alt_h12": (12, 0),
-    "alt_h16": (16, 0),
-    "alt_h32": (32, 0),
-    "alt_v2": (0, 2),
-    "alt_v6": (0, 6),
-    "alt_h8_v6": (8, 6),
+    "alt_h4": (4, 0, 0),
+    "alt_h8": (8, 0, 0),
+    "alt_h12": (12, 0, 0),
+    "alt_h16": (16, 0, 0),
+    "alt_h32": (32, 0, 0),
+    "alt_v2": (0, 2, 0),
+    "alt_v6": (0, 6, 0),
+    "alt_h8_v6": (8, 6, 0),
+
+    # Corners of the bound
+    "alt_h10_v1": (-10, -1, 0),
+    "alt_h9_v2": (-9, -2, 0),
+    "alt_h10_v2": (-10, -2, 0),
+    "alt_h7_v3": (-7, -3, 0),
+    "alt_h8_v3": (-8, -3, 0),
+    "alt_h6_v4": (-6, -4, 0),
+    "alt_h5_v5": (5, 5, 0),
+    "alt_h4_v6_p1": (-4, -6, 1),
+    "alt_h3_v6_p1": (3, 6, 1),
+
+    # Beyond the bound
+    "alt_h13": (-13, 0, 0),
+    "alt_h11_v1": (-11, -1, 0),
+    "alt_h11_v2": (-11, -2, 0),
+    "alt_h9_v3": (-9, -3, 0),
+    "alt_h12_v3": (-12, -3, 0),
+    "alt_h7_v4": (-7, -4, 0),
+    "alt_h6_v5": (-6, -5, 0),
+    "alt_h5_v6_p1": (5, 6, 1),
+    "alt_h6_v6": (-6, -6, 0),
+    "alt_h9_v6": (-9, -6, 0),
+    "alt_h12_v6": (-12, -6, 0),
+    "alt_h12_v6_p1": (-12, -6, 1),
 }
 
 
@@ -44,10 +70,10 @@ def alternating_vectors(shift, lines, phase):
 
 
 def stress_case(name, seed):
-    shift, lines = STRESS[name]
+    shift, lines, parity = STRESS[name]
     rng = random.Random(seed)
     pictures = [gen_cases.random_picture(rng, WIDTH, HEIGHT) for _ in range(2)]
-    fields = gen_cases.build_fields(WIDTH, HEIGHT, [(PHASE, PARITY, 0)],
+    fields = gen_cases.build_fields(WIDTH, HEIGHT, [(PHASE, parity, 0)],
                                     lambda k, phase: alternating_vectors(shift, lines, phase),
                                     pictures)
     return gen_cases.Case(WIDTH, HEIGHT, BLOCKS, [gen_cases.smooth_table()], fields)
