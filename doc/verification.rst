@@ -482,14 +482,20 @@ comes from a section of the specification.
        second top counts the lines of the ring since the core reset from the
        pixels that issue.
 
-The summary also gives three counts that the verdicts below rest on: the
+The summary also gives four counts that the verdicts below rest on: the
 current-field port A fills of each cache entry, the cycles in which a line
-start waits in F4c with another line count in F4b behind it, and the cycles
-in which only the current-field intake's held beat or pending start keeps
-the intake group at work. ``make check_survivors`` passes when every run ends
-in ``BENCH PASS``, the second top prints its summary in every run and no rule
-fails. ``SURVIVOR_RUNS`` and ``SURVIVOR_CASES`` run it on other cases, such
-as the 1080i field that ``make check_field`` writes::
+start waits in F4c with another line count in F4b behind it, the cycles in
+which only the current-field intake's held non-marker beat or pending start
+keeps the intake group at work, and the blend's steps back to a stripe's
+first column with bit 1 of ``walk_xs`` set. The intake count is taken from
+the intake's own terms (``fld_pending`` and ``head_valid & ~mark_valid``)
+against the rest of the group's work, the sequencer's skip term included,
+and not from ``busy_intake``, so it still counts in a copy of the RTL that
+leaves one of those terms out of the busy flag. ``make check_survivors``
+passes when every run ends in ``BENCH PASS``, the second top prints its
+summary in every run and no rule fails. ``SURVIVOR_RUNS`` and
+``SURVIVOR_CASES`` run it on other cases, such as the 1080i field that
+``make check_field`` writes::
 
     make check_survivors SURVIVOR_RUNS=hd1080i SURVIVOR_CASES=build/cases
 
@@ -510,12 +516,18 @@ be looked at again. It prints one line for each mutant.
      - edit in the copy
      - verdict
      - rule or count
-   * - 6
-     - ``fld_pending | head_valid`` left out of the busy flag of the
-       current-field intake alone (``rtl/frc_win_in.sv``)
+   * - 7
+     - ``~mark_valid`` forced to 0 in the busy flag of the current-field
+       intake alone, so that a held beat counts as work only when it is a
+       field marker (``rtl/frc_win_in.sv``)
      - open
-     - cycles in which only that intake's held beat or pending start keeps
-       the intake group at work
+     - cycles in which only that intake's held non-marker beat or pending
+       start keeps the intake group at work
+   * - 19
+     - bit 1 of ``walk_xs`` cleared where the blend's walk steps back to the
+       stripe's first column for the next line (``rtl/frc_blend.sv``)
+     - equivalent
+     - steps back to a stripe's first column with bit 1 of ``walk_xs`` set
    * - 24
      - the lowest-priority prefetch of pair 1 forced on entry 10 (cache 3,
        entry 1) whenever the entry lies in pair 1 (``rtl/frc_win_rd.sv``)
@@ -549,17 +561,18 @@ The copy of 24 gives the same field lengths in ``workload``, ``odd_width``,
 ``random_stalls`` and ``stripe_edges``, and the copies of 91 and 97 hold the
 output gate's enable high in as many cycles of ``clamps`` as the netlist
 does (11,987 and 23,225, against 11,991 without a mutant). CI runs the check
-and its fault target, which take about 13 s and 70 s.
+and its fault target, which take about 8 s and 50 s.
 
 Results
 -------
 
-The RTL is that of commit 394bb0e, the last RTL change. The rows are the
+The rows are those of release 1.2, whose RTL is that of commit 394bb0e, on the
 routed hand-off layout of release 1.2 at 33% (clock gates on the register
 enables, run record ``power_gates_33``), taken with the variables of ``make
 signoff``, with release 1.0's figures where they differ. CI repeats the reset
 state, the scan shift, the stream comparison and the reset runs on the placed
-46% layout of every build. Times are wall-clock times.
+46% layout of every build. Times are wall-clock times. The figures of
+release 1.4, on its own RTL and layout, are in the README (Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -627,11 +640,11 @@ state, the scan shift, the stream comparison and the reset runs on the placed
      - passes
      - 5 s
    * - surviving mutants
-     - RTL of commit 1c2485e
-     - 12 runs, 58 field ends, 685,578 queue reads, 685,502 cache fills and
-       71,961 cycles with a line start in P0 checked
+     - RTL of commit fc25c32, bench of bf57ada
+     - 12 runs, 186 field ends, 827,998 queue reads, 827,922 cache fills and
+       152,037 cycles with a line start in P0 checked
      - passes
-     - 13 s
+     - 8 s
 
 The earliest ``clk`` port registers are the sequencer's gate enables, which
 stand next to the root gates at the clock entry and so get the shortest
@@ -672,7 +685,7 @@ the variables of ``make signoff``, and each check refused its fault.
 ``check_resets_fault`` came later and was run on the routed 33% netlist
 (``CHECK_NETLIST=build/flow/utilization_0.33/final/frc.v``).
 ``check_survivors_fault`` needs the RTL alone and was run on that of commit
-1c2485e, in 66 to 74 s over three runs.
+fc25c32 with the bench of bf57ada, in 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -703,8 +716,8 @@ the variables of ``make signoff``, and each check refused its fault.
        which the pixel does not use (cycle 11,625). Mutant 91 closes the
        output gate 3 cycles after the end cycle of field 0 (cycle 45,779), and
        97 leaves it open after 4 cycles without work, right after the reset
-       (cycle 20). Mutants 6, 26 and 109 keep every rule with their counts at
-       0.
+       (cycle 20). Mutants 7, 19, 26 and 109 keep every rule with their
+       counts at 0.
 
 Sign-off's own checks
 ---------------------
@@ -770,13 +783,15 @@ matters as well.
   measured with one sign and parity at most steps (Pileus-FRC specification,
   Throughput), so a field of another sign or parity just inside it may take
   more cycles than the table's slowest.
-* Six mutants survive the bench in the sign-off's draw on the folded RTL
-  (RTL and bench of commit c4b64b6, unchanged at 1c2485e), three of the 30
-  drawn over all modules and three of the 20 in control logic. The draw sets
-  two more aside by its own rule (17 and 19). ``make check_survivors`` refuses
-  24, 91 and 97, and 26 and 109 are equivalent (table below). Mutant 6 is not
-  refused, because outside the twelve runs it changes only how soon a ready
-  rises, which no document fixes.
+* Seven mutants survive the bench in the sign-off's draw on the RTL of
+  commit fc25c32 with the bench of bf57ada. The draw catches 26 of the 30
+  mutants drawn over all modules and 17 of the 20 in control logic, and sets
+  one more aside by its own rule (17). The survivors are 7, 19, 24 and 26 of
+  the first part and 91, 97 and 109 of the second. ``make check_survivors``
+  refuses 24, 91 and 97, and 19, 26 and 109 are equivalent (table below).
+  Mutant 7 is left open, because it changes only how soon the intake gate
+  closes after beats that are dropped between fields, and with it how soon
+  the next ready rises, for which no document gives a latency.
 * The control reset is swept around a field start in whole cycles, 1 ns after
   a ``clk`` edge. Zero-delay simulation copies the default geometry where
   silicon could copy a mixture of bits, so the bench shows the hazard through
@@ -808,10 +823,10 @@ matters as well.
   little about the new unit (the bench catches it).
 
 The survivors carry their numbers from the sign-off's mutant list. The
-counts are those of ``make check_survivors`` on the RTL of commit 1c2485e,
-and of the same check on the 1080i field and the ``alt_h12`` stress field
-(``SURVIVOR_RUNS=hd1080i`` with ``SURVIVOR_CASES=build/cases`` and
-``build/cases/stress/alt_h12``).
+counts are those of ``make check_survivors`` on the RTL of commit fc25c32
+with the bench of bf57ada, and of the same check on the 1080i field and the
+``alt_h12`` stress field (``SURVIVOR_RUNS=hd1080i`` with
+``SURVIVOR_CASES=build/cases`` and ``build/cases/stress/alt_h12``).
 
 .. list-table::
    :header-rows: 1
@@ -820,21 +835,40 @@ and of the same check on the 1080i field and the ``alt_h12`` stress field
    * - mutant
      - change
      - test or evidence
-   * - 6
-     - ``fld_pending | head_valid`` stuck at 0 in the busy flag of
+   * - 7
+     - ``mark_valid`` stuck at 1 in ``~mark_valid`` in the busy flag of
        ``u_win_in_cur``
-     - Not refused. The current-field intake's held beat and pending walk
-       start no longer keep the intake gate open. In no cycle of the twelve
-       runs, nor of the two 1080i fields, are they the intake group's only
-       work, so the mutant changes nothing in these runs. When a
-       current-field first beat is offered alone and nothing else follows,
-       the gate closes after its hang-over, and the readies then rise one
-       cycle after the next input valid instead of at once. We ran this case
-       once by hand, outside the check. The interface gives no latency for
-       it. Its row for an idle block asks for low readies once no field is in
-       progress and no valid has been high for 8 cycles, and the bench counts
-       a field as in progress from its first input beat, so the row does not
-       cover a held first beat either way.
+     - Not refused. The current-field intake's held beat then counts as work
+       only while it is a field marker. During a field the active flag keeps
+       the gate open anyway. Between fields a beat without ``tuser`` is held
+       only as part of a field that the intake drops, and it goes in the
+       first cycle with the gate open. The valid that brought it in
+       keeps the gate open for the hang-over, so the mutant can only close
+       the intake gate one or two cycles sooner when a stream stops right
+       after such beats. The readies are then low sooner, which the
+       interface's row for an idle block allows, and a beat offered in those
+       cycles waits one cycle longer for its ready, for which the interface
+       gives no latency. In the twelve runs such a beat is held in 5,864
+       cycles, all in ``core_reset``, and the three input valids are high in
+       every one of them, so the count is 0 and the mutant changes nothing in
+       these runs. The two 1080i fields hold no such beat. A copy of the second top that left the three valids out
+       of the other work counted 1,055 cycles in ``core_reset``, and the
+       fault target then failed at mutant 7. We ran that copy once by hand
+       on ``core_reset``, outside the check.
+   * - 19
+     - bit 1 of ``walk_xs`` stuck at 0 where the walk steps back to the
+       stripe's first column for the next line (``walk_x <= walk_xs``)
+     - Equivalent. ``walk_xs`` is 0 at a field start and takes ``walk_xe +
+       1`` at each stripe end. With ``n`` block columns to a stripe
+       (``fld_blocks``), the first stripe ends at ``walk_xe = 8n - 5`` and
+       every later one but the last at ``walk_xs + 8n - 1``, so every stripe
+       after the first starts at a column of 4 modulo 8, and bit 1 of
+       ``walk_xs`` is always 0. The last stripe ends at ``W - 1`` instead,
+       but its ``walk_xs`` of ``W`` is written only as the walk stops, and no
+       line starts from it before the next field start clears it. In the
+       twelve runs the walk stepped back 9,743 times, and in each 1080i field
+       10,780 times, with bit 1 at 0 every time. The mutant's twelve runs
+       give the same counts.
    * - 24
      - ``prv_miss & p0_prv_prefetch2`` stuck at 1 for entry 10 (cache 3,
        entry 1) of pair 1
@@ -842,7 +876,8 @@ and of the same check on the 1080i field and the ``alt_h12`` stress field
        10 as a prefetch whenever the entry lies in that pair, also when the
        pixel does not use cache 3 or holds the beat already. The data stays
        right, and every run takes the same number of cycles except
-       ``early_header_idle`` (2 more) and ``stripe_edges`` (4 fewer).
+       ``early_header_idle`` (2 more), ``stripe_edges`` (4 fewer) and
+       ``geometry_change`` (6 more).
    * - 26
      - bit 4 of ``p3_cur_a_c`` stuck at 0 in port A's fill of current-field
        cache entry 7
@@ -852,8 +887,8 @@ and of the same check on the 1080i field and the ``alt_h12`` stress field
        prefetches the next beat in cache order, one a cycle. The two pixels
        before each beat boundary therefore bring that beat into caches 0 and
        1, and a second need falls on cache 2 only at a line start, where the
-       beat is 0 (entry 6). Port A filled entries 3, 6, 9, 10 and 11 (5,690,
-       226, 19,869, 16,150 and 15,993 times) and no other entry in the twelve
+       beat is 0 (entry 6). Port A filled entries 3, 6, 9, 10 and 11 (9,161,
+       482, 23,437, 16,346 and 15,993 times) and no other entry in the twelve
        runs, and none other in the two 1080i fields. The fill rule watches
        every entry.
    * - 91
@@ -874,6 +909,6 @@ and of the same check on the 1080i field and the ``alt_h12`` stress field
        same line, with the same count, because stripes are at least 6
        columns wide and the blend takes both block columns of a line start at
        once and so walks its first two pixels back to back. The line rule
-       checks the count at every line start, and in the 835 cycles of the
+       checks the count at every line start, and in the 837 cycles of the
        twelve runs (5 in the smooth 1080i field) in which a line start waited
        in F4c, F4b was never empty and never held another count.

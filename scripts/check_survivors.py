@@ -19,14 +19,23 @@ ENTRIES = 12
 # refused by a check, or equivalent, or left open, and then the figure named must stay 0 in every run.
 MUTANTS = [
     {
-        "number": 6,
-        "change": "'fld_pending | head_valid' stuck at 0 in the busy flag of u_win_in_cur",
+        "number": 7,
+        "change": "'~mark_valid' stuck at 0 in the busy flag of u_win_in_cur",
         "file": "rtl/frc_win_in.sv",
         # Both intakes share the module, and only the current-field one (PREVIOUS = 0) is changed.
-        "edits": [("assign busy = fld_pending | head_valid | capture_valid",
-                   "assign busy = ((fld_pending | head_valid) & PREVIOUS) | capture_valid")],
+        "edits": [("assign busy = fld_pending | (head_valid & ~mark_valid) | capture_valid",
+                   "assign busy = fld_pending | (head_valid & ~(mark_valid | ~PREVIOUS)) | capture_valid")],
         "verdict": "open",
         "figure": "held_alone",
+    },
+    {
+        "number": 19,
+        "change": "bit 1 of walk_xs stuck at 0 where the blend's walk returns to a stripe's first column",
+        "file": "rtl/frc_blend.sv",
+        "edits": [("                walk_x <= walk_xs;\n",
+                   "                walk_x <= {walk_xs[10:2], 1'b0, walk_xs[0]};\n")],
+        "verdict": "equivalent",
+        "figure": "bit1_restarts",
     },
     {
         "number": 24,
@@ -80,7 +89,9 @@ MUTANTS = [
 ]
 
 FIGURE_TEXT = {
-    "held_alone": "cycles in which only the current-field intake's held beat or pending start keeps the intake group at work",
+    "held_alone": "cycles in which only the current-field intake's held non-marker beat or pending start keeps the intake "
+                  "group at work",
+    "bit1_restarts": "line steps back to a stripe's first column with bit 1 of walk_xs set",
     "entry_7_a_fills": "port A fills of current-field cache entry 7",
     "other_count_behind": "cycles with a line start stalled in F4c and another line count in F4b",
 }
@@ -96,7 +107,10 @@ def summary(text):
         "lines": re.search(r"^frc_survivors: lines: (\d+) cycles with a line start in P0 checked, (\d+) with a line "
                            r"start stalled in F4c, (\d+) of them with another count behind, (\d+) with F4b empty",
                            text, re.M),
-        "intake": re.search(r"^frc_survivors: intake: (\d+) cycles", text, re.M),
+        "intake": re.search(r"^frc_survivors: intake: (\d+) cycles .*, of (\d+) with such a beat held between fields$",
+                            text, re.M),
+        "walk": re.search(r"^frc_survivors: walk: (\d+) line steps back to a stripe's first column, (\d+) with bit 1",
+                          text, re.M),
         "verdict": re.search(r"^frc_survivors: (PASS|FAIL)$", text, re.M),
     }
     if not all(found.values()):
@@ -113,6 +127,9 @@ def summary(text):
         "other_count_behind": int(found["lines"][3]),
         "empty_behind": int(found["lines"][4]),
         "held_alone": int(found["intake"][1]),
+        "held_between": int(found["intake"][2]),
+        "restarts": int(found["walk"][1]),
+        "bit1_restarts": int(found["walk"][2]),
         "passed": found["verdict"][1] == "PASS",
         "failures": {match[1]: match[2] for match in re.finditer(r"^frc_survivors: FAIL (\w+): (.*)$", text, re.M)},
     }
@@ -175,7 +192,10 @@ def check_clean(out, runs, cases):
         print("lines: %d cycles with a line start in P0, %d with a line start stalled in F4c, %d of them with another "
               "count behind, %d with F4b empty" % (totals["line_starts"], totals["stalled_starts"],
                                                     totals["other_count_behind"], totals["empty_behind"]))
-        print("intake: %d %s" % (totals["held_alone"], FIGURE_TEXT["held_alone"]))
+        print("intake: %d %s, of %d with a non-marker beat held between fields"
+              % (totals["held_alone"], FIGURE_TEXT["held_alone"], totals["held_between"]))
+        print("walk: %d line steps back to a stripe's first column, %d with bit 1 of walk_xs set"
+              % (totals["restarts"], totals["bit1_restarts"]))
     for fault in faults:
         print("FAIL  " + fault)
     if faults:

@@ -396,18 +396,41 @@ module frc_survivors;
         end
     end
 
-    // Current-field intake's held beat or pending start as the intake group's only work
+    // Current-field intake's held non-marker beat or pending start as the intake group's only work
 
+    longint held_between = 0;
     longint held_alone = 0;
 
+    // We count the two terms of the intake's busy flag, not busy_intake itself, so that the count
+    // still shows them in a copy of the RTL that leaves them out of the flag.
     always @(negedge clk) begin : intake_held
+        automatic logic held;
         automatic logic others;
         if (core_rst_n === 1'b1) begin
-            others = frc_tb.dut.u_seq.field_work | frc_tb.dut.u_seq.mv_valid | frc_tb.dut.u_seq.cur_valid
-                   | frc_tb.dut.u_seq.prv_valid | frc_tb.dut.u_seq.prv_busy | frc_tb.dut.u_win_in_cur.capture_valid
-                   | frc_tb.dut.u_win_in_cur.wr_valid | frc_tb.dut.u_win_in_cur.skid_valid
-                   | (frc_tb.dut.u_win_in_cur.state == 2'd1) | (frc_tb.dut.u_win_in_cur.state == 2'd2);
-            held_alone += (frc_tb.dut.u_seq.busy_intake === 1'b1 && others !== 1'b1);
+            held = frc_tb.dut.u_win_in_cur.fld_pending
+                 | (frc_tb.dut.u_win_in_cur.head_valid & ~frc_tb.dut.u_win_in_cur.mark_valid);
+            others = frc_tb.dut.u_seq.field_work | frc_tb.dut.u_seq.skip_due | frc_tb.dut.u_seq.mv_valid
+                   | frc_tb.dut.u_seq.cur_valid | frc_tb.dut.u_seq.prv_valid | frc_tb.dut.u_seq.prv_busy
+                   | frc_tb.dut.u_win_in_cur.capture_valid | frc_tb.dut.u_win_in_cur.wr_valid
+                   | frc_tb.dut.u_win_in_cur.skid_valid | (frc_tb.dut.u_win_in_cur.state == 2'd1)
+                   | (frc_tb.dut.u_win_in_cur.state == 2'd2);
+            held_alone += (held === 1'b1 && others !== 1'b1);
+            held_between += (frc_tb.dut.u_win_in_cur.head_valid === 1'b1 && frc_tb.dut.u_win_in_cur.mark_valid !== 1'b1
+                             && frc_tb.dut.u_seq.fld_active !== 1'b1);
+        end
+    end
+
+    // Blend walk back to a stripe's first column
+
+    longint restarts = 0;
+    longint bit1_restarts = 0;
+
+    always @(negedge clk) begin : walk_restart
+        if (core_rst_n === 1'b1 && frc_tb.dut.u_seq.en_front === 1'b1 && frc_tb.dut.u_blend.fld_start !== 1'b1
+            && frc_tb.dut.u_blend.step === 1'b1 && frc_tb.dut.u_blend.walk_eol === 1'b1
+            && frc_tb.dut.u_blend.walk_eos !== 1'b1) begin
+            restarts++;
+            bit1_restarts += (frc_tb.dut.u_blend.walk_xs[1] !== 1'b0);
         end
     end
 
@@ -425,8 +448,10 @@ module frc_survivors;
         $display("frc_survivors: fills: %0d cache fills checked, current-field port A fills by entry:%s", fills, text);
         $display("frc_survivors: lines: %0d cycles with a line start in P0 checked, %0d with a line start stalled in F4c, %0d of them with another count behind, %0d with F4b empty",
                  line_starts, stalled_starts, other_count_behind, empty_behind);
-        $display("frc_survivors: intake: %0d cycles in which only the current-field intake's held beat or pending start keeps the intake group at work",
-                 held_alone);
+        $display("frc_survivors: intake: %0d cycles in which only the current-field intake's held non-marker beat or pending start keeps the intake group at work, of %0d with such a beat held between fields",
+                 held_alone, held_between);
+        $display("frc_survivors: walk: %0d line steps back to a stripe's first column, %0d with bit 1 of walk_xs set",
+                 restarts, bit1_restarts);
         foreach (failures[check]) begin
             $display("frc_survivors: %s failed in %0d cycles, first: %s", check, failures[check], first_failure[check]);
         end
