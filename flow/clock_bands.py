@@ -256,8 +256,8 @@ def main():
                         help="most that a tree cell drives at a leaf node where it drives spread gates (pF)")
     parser.add_argument("--gate-reach", type=float, default=50.0,
                         help="farthest that a spread gate stands from its band's middle line (um)")
-    parser.add_argument("--relay-reach", type=float, default=1400.0,
-                        help="farthest that a leaf driver stands from its spread gate without a relay (um)")
+    parser.add_argument("--relay-reach", type=float, default=1200.0,
+                        help="longest way from a spread gate to a leaf driver without a relay (um)")
     parser.add_argument("--segment", type=float, default=320.0, help="widest leaf segment of a band tree (um)")
     parser.add_argument("--stage", type=float, default=650.0, help="longest wire that one trunk cell drives (um)")
     args = parser.parse_args()
@@ -452,10 +452,12 @@ def main():
                     source = fanout
                     # A leaf driver about 1.6 mm from its gate's buffer saw up to 1.26 ns of slew at ss once
                     # routed, against the limit of 0.75 ns, so such a leaf gets a relay halfway along its way.
-                    if abs(leaf["x"] - gx) + abs(leaf["y"] - gy) > args.relay_reach:
-                        way = floorplan.way((gx, gy), floorplan.band_of(leaf["y"]), leaf["x"]) + [(leaf["x"], leaf["y"])]
-                        legs = list(zip(way[:-1], way[1:]))
-                        length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in legs)
+                    # The way runs round the macros, since one leaf 1.1 mm from its gate was reached by 2.1 mm
+                    # of wire through the channels (1.27 ns).
+                    way = floorplan.way((gx, gy), floorplan.band_of(leaf["y"]), leaf["x"]) + [(leaf["x"], leaf["y"])]
+                    legs = list(zip(way[:-1], way[1:]))
+                    length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in legs)
+                    if length > args.relay_reach:
                         source = plan.cell("%s_relay" % entry["tag"], BUFFER, *point_along(legs, length / 2.0), fanout,
                                            "relays")
                     name = plan.cell("%s_leaf" % entry["tag"], leaf["master"], leaf["x"], leaf["y"], source, "leaf drivers")
