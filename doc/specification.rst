@@ -2136,6 +2136,18 @@ pads. Only pads change size, and the built cells keep their places from the
 tree stage on. The routed spread at the ``clk`` port registers is then 0.174
 ns.
 
+The held nets get no repair from the flow, so three rules keep them within the
+slew limit and the antenna rule once routed. A leaf driver whose way from its
+gate's buffer round the macros exceeds 1,200 um gets a ``clkbuf_16`` relay
+half way, because leaf drivers 1.6 mm from their gate, and one 1.1 mm away
+but reached by 2.1 mm of wire through the channels, saw 1.26 and 1.27 ns of
+slew at ss against 0.75 ns (26 relays at 33%). The hold on the tree nets is
+lifted for one antenna repair with diodes alone at global route, after
+detailed routing and in the ECO step, with the guides made again for the nets
+that the repair changes. A held net whose wire exceeds twice its pin box plus
+200 um is routed again, since the router once reached a diode outside the
+guides of a 0.2 mm leaf net over 2.4 mm.
+
 The band trees reach the insertion with 0.09 ns to spare on global routes,
 and the routes add most where the trees cross the lower tiers (3.52 ns in the
 south strip against 3.19 ns in the north strip). They cost power: their

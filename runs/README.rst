@@ -298,6 +298,35 @@ the kit's calibre extraction after detailed routing. Setup is at
      -
      - 0 (router), 10 (KLayout, ct.1_b)
      - 527,204 um2 (sign-off)
+   * - the repaired RTL on that flow, from synthesis (``release_14``)
+     - views, sign-off
+     - +0.303 ns (sign-off)
+     - +0.090 ns (sign-off)
+     -
+     - 0 (router), 0 (KLayout)
+     - 525,610 um2 (sign-off)
+   * - held-net antennas, relays, hidden contacts (``release_14``)
+     - views
+     - +0.516 ns (flow)
+     - +0.098 ns (flow)
+     -
+     - 0 (router)
+     -
+   * - release 1.4, relays by the way round the macros, detours routed again
+       (76faed6, ``release_14``)
+     - views, recorded sign-off
+     - +0.429 ns (sign-off)
+     - +0.092 ns (sign-off)
+     -
+     - 0 (router), 0 (KLayout)
+     - 530,101 um2 (sign-off)
+   * - trial, far spread gates moved to their leaves' middle (``release_14``)
+     - views
+     - +0.270 ns (flow)
+     - +0.082 ns (flow)
+     -
+     - 12 at the route's time limit, 0 after the ECO (router)
+     -
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
@@ -313,10 +342,11 @@ layout (``route_33``), and the attempts of the area recovery at 46%
 release 1.3 (``eco_field_timer``), and the work toward release 1.4 on the
 folded RTL (``fold_baseline``, ``route_33_channel2``, ``trees_33``,
 ``resets_33``, ``ports_33`` and ``layout_33_bands``, whose picture is
-``layout_33_bands.png``). The overflow of the earlier attempts is that of the
-first route, of the later ones that at the end of global routing. The 46%
+``layout_33_bands.png``), and release 1.4 (``release_14``, with the throughput
+bound in ``throughput_bound``). The overflow of the earlier attempts is that of
+the first route, of the later ones that at the end of global routing. The 46%
 outline does not route, and the hand-off layout is the variant at 33%, that of
-release 1.3 shown below (met4, met5 and the cells, drawn by
+release 1.4 shown below (met4, met5 and the cells, drawn by
 ``flow/picture.tcl`` at 2.4 um a pixel from the final DEF).
 
 .. image:: frc_routed.png
@@ -326,10 +356,10 @@ The whole recorded sign-offs of the 33% layouts (SIGNOFF OPEN, every check
 passed but the goal for the die area) are summarized in the records
 ``signoff_routed_33`` (release 1.0) and ``signoff_routed_33_gates`` (release
 1.2), and the release runs in ``signoff_release`` and ``signoff_release_12``.
-The whole recorded sign-off of release 1.3 is in ``eco_field_timer``.
-``signoff.csv`` holds the main figures of the last recorded sign-off of
-``signoff/frc.toml`` (rows ``frc``), which later runs are held to: the fourth
-run of ``layout_33_bands``, the main line's layout with the designed trees.
+The whole recorded sign-off of release 1.3 is in ``eco_field_timer``, and that
+of release 1.4 in ``release_14``. ``signoff.csv`` holds the main figures of the
+last recorded sign-off of ``signoff/frc.toml`` (rows ``frc``), which later runs
+are held to: release 1.4's layout of commit 76faed6.
 Release 1.3's rows left with its configuration. The sign-offs of the 22% layout and, before the RTL changes
 of the second plan reading, of the 30% layout are kept in
 ``signoff_routed_22`` and ``signoff_routed_30``.
