@@ -106,5 +106,12 @@ is gone. The clock census gives a mean ``clk`` insertion of 3.473, 1.929 and
 1.285 ns at ss, tt and ff, and a clock-pin slew at tt of 105.8 ps at the gates
 and 93.8 ps at the flops.
 
+``make signoff`` in a clean checkout of the release commit 0b77ee5, with a
+build folder of its own, rebuilt synthesis and the layout in 63 minutes to a
+final DEF equal byte for byte to that of the recorded run. Its sign-off ended
+SIGNOFF OPEN on the same two items, with the record check passing against
+``signoff.csv``, and its own checks failed only on power and hold cells, with
+the same figures.
+
 Not run: a release run of the sign-off (``--release``), which fails on any
 open item, and the three-tap build through layout.
