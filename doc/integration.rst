@@ -254,7 +254,9 @@ resumes at the first field that all three deliver. A control reset
 (``ctl_rst_n``) alone returns the registers to their defaults and drops a
 pending AXI4-Lite transfer, while the core finishes its field and starts no new
 one until the control domain is out of reset. The first access after either
-is an ordinary one (Pileus-FRC specification, Resets).
+is an ordinary one, except that a STATUS read taken at the fourth ``ctl_clk``
+edge after a control reset alone reports the core in reset (Pileus-FRC
+specification, Resets).
 
 Sources
 -------

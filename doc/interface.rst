@@ -245,7 +245,10 @@ and FIELD_COUNT are the core's values at that edge (from before an edge that
 both clocks share, or from after it in a simulation without delays), and a core
 reset clears them at the first ``clk`` edge after it asserts, as it clears
 FIELD_CYCLES. CORE_IN_RESET, and the core term of TABLE_WRITABLE, change at the
-second ``ctl_clk`` edge after the core's synchronized reset changes.
+second ``ctl_clk`` edge after the core's synchronized reset changes. A control
+reset alone also sets CORE_IN_RESET until the control domain has seen the core
+again, so a read accepted at the fourth ``ctl_clk`` edge after ``ctl_rst_n``
+rises returns 1, and one accepted at a later edge returns the core's state.
 
 A write to FIELD_SIZE or STRIPE_BLOCKS is used from the next field start on,
 and the field in progress keeps its copy. A header taken early does not fix the
@@ -311,7 +314,9 @@ Coefficient words have no reset value. An access to a coefficient word waits
 until no field is active, so its response can take as long as the rest of the
 field in progress. With no field active, the core out of reset and no other
 coefficient access ahead, the response rises at the fourth ``ctl_clk`` edge
-after the edge that accepts the access.
+after the edge that accepts the access. In a simulation without delays it rises
+at the third when the core's acknowledgement changes at an edge that both
+clocks share, as it does when the back end's clock gate is already open.
 
 Timing of transfers
 -------------------
@@ -375,7 +380,7 @@ Where requests meet
    * - vector and window beats of the next field
      - taken only once the field in progress has at most 17 of its pixels not yet accepted on ``m_out`` before the edge that takes the beat (the 16-entry output FIFO and the output register)
    * - an idle block
-     - when no field is in progress and no input valid has been high in the current cycle or the 7 before it, ``mv_ready``, ``s_cur_tready`` and ``s_prv_tready`` are low (the intake gate is closed), whichever first beats of the next field are held, unless all three are held with different field numbers and a stream is being dropped; a header offered to the idle block waits at most 2 cycles for ``mv_ready``
+     - when no field is in progress and no input valid has been high in the current cycle or the 7 before it, ``mv_ready``, ``s_cur_tready`` and ``s_prv_tready`` are low (the intake gate is closed), whichever first beats of the next field are held, unless the next field's start condition holds (its start cycle then follows within four cycles), or all three are held with different field numbers and a stream is being dropped; a header offered to the idle block waits at most 2 cycles for ``mv_ready``
    * - a pass of the budget and a write of 1 to OVERRUN that take effect at the same ``ctl_clk`` edge
      - OVERRUN stays set
    * - a write to FIELD_BUDGET around the start of a field

@@ -659,11 +659,10 @@ vertical difference, 20 pixels with up to 4 lines, 16 with 6, 12 with 8, 10
 with 10 and 8 with the whole 12 lines of the clamp. The bound is not a straight
 line. Some wider fields fit, such as 16 pixels with 12 lines (1,092,056
 cycles), whose 8-pixel steps straddle no beat, but each step of the table is
-the largest below which no field measured overruns. The 24 pixels at any
-vertical difference that this section gave before do not hold, and the miss
-stands in ``signoff/pending``. Larger differences over a whole field do not fit
-the six queue macros. At an object edge they cost a few stalls each and are
-absorbed by the margin of the field slot.
+the largest below which no field measured overruns. Fields beyond the bound
+overrun, and the miss stands in ``signoff/pending``. Larger differences over a
+whole field do not fit the six queue macros. At an object edge they cost a few
+stalls each and are absorbed by the margin of the field slot.
 
 Vector differences beyond 24 pixels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -977,7 +976,10 @@ out of reset.
 
 Each domain's reset state reaches the other through a two-flop synchronizer,
 and a domain takes requests or configuration from the other only while that
-flag says the other side is out of reset.
+flag says the other side is out of reset. The control domain's copy is also
+cleared by the control reset, so after a control reset alone STATUS reports the
+core in reset until the copy refills at the fourth ``ctl_clk`` edge after the
+release (Pileus-FRC interface, Registers).
 
 That flag falls two edges after the reset, so it cannot guard a value that the
 reset itself clears. Where the control domain reads a core value in several

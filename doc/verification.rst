@@ -853,8 +853,8 @@ with the bench of bf57ada, and of the same check on the 1080i field and the
        every one of them, so the count is 0 and the mutant changes nothing in
        these runs. The two 1080i fields hold no such beat. A copy of the second top that left the three valids out
        of the other work counted 1,055 cycles in ``core_reset``, and the
-       fault target then failed at mutant 7. We ran that copy once by hand
-       on ``core_reset``, outside the check.
+       fault target then failed at mutant 7. That copy ran once, on
+       ``core_reset``, outside the check.
    * - 19
      - bit 1 of ``walk_xs`` stuck at 0 where the walk steps back to the
        stripe's first column for the next line (``walk_x <= walk_xs``)
