@@ -289,8 +289,8 @@ def main():
     # where it drives more than one leaf driver's worth.
     tap_loads = defaultdict(list)
     spread_gates = defaultdict(list)
-    for gate in gates.values():
-        tag = tag_of(gate["name"])
+
+    def gate_leaves(gate):
         leaves = [{"members": members, "x": centre[0], "y": centre[1], "load": load}
                   for members, centre, load in split(gate["sinks"], args.leaf_load, lambda sink: sink["cap"],
                                                      lambda sink: (sink["x"], sink["y"]))]
@@ -303,7 +303,46 @@ def main():
         else:
             x, y = floorplan.outside(median([leaf["x"] for leaf in leaves]), median([leaf["y"] for leaf in leaves]))
             load = sum(INPUT_CAP[leaf["master"]] for leaf in leaves) + WIRE_CAP * rmst([(x, y)] + [(leaf["x"], leaf["y"]) for leaf in leaves])
+        return leaves, x, y, load
+
+    def way_length(start, leaf):
+        way = floorplan.way(start, floorplan.band_of(leaf["y"]), leaf["x"]) + [(leaf["x"], leaf["y"])]
+        return sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(way[:-1], way[1:]))
+
+    # A spread gate whose leaf drivers lie farther than the relay reach along the way round the macros gets a copy
+    # for them in each band where they lie. The copy takes the same enable and test inputs, stands among its own
+    # registers and hangs on that band's tree, so those registers see the clock as their neighbours do. Through a
+    # relay, two registers of one gate 2 mm away in the south strip saw it 1.285 ns after the mean at ss in shift
+    # mode, against the bound of 1.2 ns. A copy is not copied again; a leaf still beyond the reach gets a relay.
+    gate_list = list(gates.values())
+    position = 0
+    while position < len(gate_list):
+        gate = gate_list[position]
+        position += 1
+        tag = tag_of(gate["name"])
+        leaves, x, y, load = gate_leaves(gate)
         band = floorplan.band_of(y)
+        if load > args.gate_load and not gate.get("copy"):
+            line = floorplan.lines[band]
+            start = (x, min(max(y, line - args.gate_reach), line + args.gate_reach))
+            if gate["group"] in data["ports"]:
+                start = (farthest_even(leaves, start[1]), start[1])
+            far = defaultdict(list)
+            for leaf in leaves:
+                if way_length(start, leaf) > args.relay_reach:
+                    far[floorplan.band_of(leaf["y"])].append(leaf)
+            for far_band in sorted(far):
+                plan.count["%s_copy" % tag] += 1
+                copy = "%s_copy_%d" % (tag, plan.count["%s_copy" % tag])
+                sinks = [sink for leaf in far[far_band] for sink in leaf["members"]]
+                cx, cy = floorplan.outside(median([sink["x"] for sink in sinks]), median([sink["y"] for sink in sinks]))
+                plan.lines.append("copy %s %s %.2f %.2f" % (copy, gate["name"], cx, cy))
+                plan.summary["gate copies"] += 1
+                gate_list.append({"group": gate["group"], "name": copy, "sinks": sinks, "copy": True})
+                gate["sinks"] = [sink for sink in gate["sinks"] if sink not in sinks]
+            if far:
+                leaves, x, y, load = gate_leaves(gate)
+                band = floorplan.band_of(y)
         if load <= args.gate_load:
             if load > GATE_UPSIZE_LOAD:
                 plan.lines.append("resize %s %s" % (gate["name"], GATE))

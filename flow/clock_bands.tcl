@@ -130,6 +130,17 @@ while {[gets $plan line] >= 0} {
                 [input_of $inst] connect [plan_net $source]
             }
         }
+        copy {
+            # A copy of a clock gate, with the original's enable and test inputs; the plan connects its clock
+            lassign $words - name original x y
+            set source [$block findInst $original]
+            set inst [new_cell $name [[$source getMaster] getName] $x $y]
+            foreach iterm [$source getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {![$iterm isInputSignal] || $pin eq "CLK" || [$iterm getNet] eq "NULL"} continue
+                [$inst findITerm $pin] connect [$iterm getNet]
+            }
+        }
         connect {
             lassign $words - name pin net
             set iterm [[$block findInst $name] findITerm $pin]
