@@ -5,14 +5,16 @@ source flow/corners.tcl
 source flow/extract.tcl
 read_db $::env(FLOW_RESULTS)/10_route.odb
 source flow/post_cts.tcl
+kit_cut_resistances
 source flow/antennas.tcl
 source flow/cell_cuts.tcl
 set reports $::env(FLOW_REPORTS)
 block_hidden_cuts
 
 # Sign-off's own extraction read 2% more slew than ours on two pins that this step had left just under the
-# 0.75 ns limit (at 30%), so the repair here aims 10% under it. The hand-off constraints keep 0.75 ns.
-set_max_transition 0.675 [current_design]
+# 0.75 ns limit (at 30%), and 16% more on a 2-pin net of 0.9 mm in the south strip (0.753 ns against 0.646 ns
+# at 33%, 12% more capacitance), so the repair here aims 17% under it. The hand-off constraints keep 0.75 ns.
+set_max_transition 0.62 [current_design]
 
 # One rules file serves the repair rounds, the max RC of ss, so hold keeps a margin for the min RC of ff.
 # Setup keeps 0.22 ns, release 1.4's goal of 0.20 ns and a little for sign-off's own extraction, since a repair

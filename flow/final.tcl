@@ -6,6 +6,7 @@ source flow/slack_report.tcl
 source flow/extract.tcl
 read_db $::env(FLOW_RESULTS)/11_eco.odb
 source flow/post_cts.tcl
+kit_cut_resistances
 set final $::env(FLOW_RESULTS)/final
 
 write_db $final/frc.odb
