@@ -245,6 +245,8 @@ def main():
     parser.add_argument("network", help="clock network as clock_bands.tcl lists it")
     parser.add_argument("plan", help="cells and connections to make")
     parser.add_argument("--leaf-load", type=float, default=0.060, help="most that a leaf driver drives (pF)")
+    parser.add_argument("--leaf-span", type=float, default=200.0,
+                        help="widest that a leaf driver's registers spread over two regions (um)")
     parser.add_argument("--gate-load", type=float, default=0.050, help="most that an inferred gate drives itself (pF)")
     parser.add_argument("--fanout-load", type=float, default=0.090, help="most that a spread gate's buffer drives (pF)")
     parser.add_argument("--port-fanout-load", type=float, default=0.200,
@@ -290,10 +292,26 @@ def main():
     tap_loads = defaultdict(list)
     spread_gates = defaultdict(list)
 
+    # A leaf driver's registers lie in one region (a band, or a gap of a tier) unless they are near each other.
+    # One leaf of two registers 290 um apart, in the south band and in a gap of the south tier, was routed
+    # through the crowded channel mouth by a detour of 180 um and gave 131 ps of clock slew at tt against the
+    # bar of 120 ps.
     def gate_leaves(gate):
-        leaves = [{"members": members, "x": centre[0], "y": centre[1], "load": load}
-                  for members, centre, load in split(gate["sinks"], args.leaf_load, lambda sink: sink["cap"],
-                                                     lambda sink: (sink["x"], sink["y"]))]
+        parts = []
+        for members, centre, load in split(gate["sinks"], args.leaf_load, lambda sink: sink["cap"],
+                                           lambda sink: (sink["x"], sink["y"])):
+            regions = defaultdict(list)
+            for sink in members:
+                regions[floorplan.region_of(sink["x"], sink["y"])].append(sink)
+            xs = [sink["x"] for sink in members]
+            ys = [sink["y"] for sink in members]
+            if len(regions) > 1 and max(xs) - min(xs) + max(ys) - min(ys) > args.leaf_span:
+                for region in sorted(regions):
+                    parts += split(regions[region], args.leaf_load, lambda sink: sink["cap"],
+                                   lambda sink: (sink["x"], sink["y"]))
+            else:
+                parts.append((members, centre, load))
+        leaves = [{"members": members, "x": centre[0], "y": centre[1], "load": load} for members, centre, load in parts]
         for leaf in leaves:
             leaf["x"], leaf["y"] = floorplan.outside(leaf["x"], leaf["y"])
             leaf["master"] = leaf_master(leaf["load"])
