@@ -197,7 +197,7 @@ $(FLOW_DIR)/10_route.odb: $(LAYOUT_STAMPS)/route.sha
 
 eco: $(FLOW_DIR)/11_eco.odb
 $(LAYOUT_STAMPS)/eco.sha: FORCE $(FLOW_DIR)/10_route.odb
-	$(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/port_trees.tcl flow/antennas.tcl flow/cell_cuts.tcl $(LAYOUT_TREES) $(FLOW_DIR)/10_route.odb,$(LAYOUT_STAMPS))
+	$(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/port_trees.tcl flow/antennas.tcl flow/open_antennas.tcl flow/antenna_check.tcl flow/cell_cuts.tcl $(LAYOUT_TREES) $(FLOW_DIR)/10_route.odb,$(LAYOUT_STAMPS))
 $(FLOW_DIR)/11_eco.odb: $(LAYOUT_STAMPS)/eco.sha
 	$(call layout_step,flow/eco.tcl,$(REPORTS)/11_eco.log)
 

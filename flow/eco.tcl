@@ -7,6 +7,7 @@ read_db $::env(FLOW_RESULTS)/10_route.odb
 source flow/post_cts.tcl
 kit_cut_resistances
 source flow/antennas.tcl
+source flow/open_antennas.tcl
 source flow/cell_cuts.tcl
 set reports $::env(FLOW_REPORTS)
 block_hidden_cuts
@@ -203,6 +204,7 @@ report_port_trees $reports/port_trees_eco.txt
 # repairs hold on the min RC. Setup is met on the max RC already, so this round finds no setup work.
 repair_routed $rules_stem.min.calibre 0 0.05
 repair_routed_antennas $reports/11_eco_antennas_drc.rpt 600
+repair_open_antennas $reports/11_eco_open_antennas $reports/11_eco_open_antennas_drc.rpt 600
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
