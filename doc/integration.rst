@@ -10,12 +10,12 @@ Hand-off views
 --------------
 
 ``make views`` builds every view of the routed layout into
-``build/flow/utilization_0.33/gates/final``. Release 1.4 is the hand-off. It
-is laid out from synthesis of the whole block, with the field timer in the RTL
-and clock and reset trees designed from the floorplan, and keeps the outline,
-the pins and the ports of releases 1.2 and 1.3. The figures in these notes are
-those of release 1.4, from the runs that each one names, unless another
-release is named. Each earlier release is
+``build/flow/utilization_0.33/gates/final``. Release 1.5 is the hand-off. It
+keeps release 1.4's RTL and placement, with the field timer in the RTL and
+clock and reset trees designed from the floorplan, and the outline, the pins
+and the ports of releases 1.2 to 1.4. The figures in these notes are those of
+release 1.5, from the runs that each one names, unless another release is
+named. Each earlier release is
 rebuilt from its release commit, as the README says. The block is synthesized
 with clock gates on the register enables, which lowers full-load power. The
 layout uses the 33% outline, a die of 2503.7 x 1574.0 um, because the
@@ -204,12 +204,13 @@ timing closes against exactly that window, and a wider one needs new timing.
 In scan shift both clocks run at 25 MHz with the same lag.
 
 The parent balances its own clock to the block's mean insertion delays, from
-the pin to the registers' clock pins. Release 1.4's designed trees are about
-1.6 ns shorter at ss than the stock trees of the releases before. Its figures
-are the clock census of its routed layout, late arrivals with the
-constraints' 5% derate (``make clock_census``, run record ``release_14``), and
-the earlier ones come from the whole sign-off runs of release 1.3 (run record
-``eco_field_timer``) and release 1.2 (``signoff_routed_33_gates``):
+the pin to the registers' clock pins. The designed trees of releases 1.4 and
+1.5 are about 1.6 ns shorter at ss than the stock trees of the releases
+before. Their figures are the clock census of each routed layout, late
+arrivals with the constraints' 5% derate (``make clock_census``, run records
+``release_15`` and ``release_14``), and the earlier ones come from the whole
+sign-off runs of release 1.3 (run record ``eco_field_timer``) and release 1.2
+(``signoff_routed_33_gates``):
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +219,14 @@ the earlier ones come from the whole sign-off runs of release 1.3 (run record
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
+   * - ``clk``, release 1.5
+     - 3.48 ns
+     - 1.93 ns
+     - 1.29 ns
+   * - ``ctl_clk``, release 1.5
+     - 3.01 ns
+     - 1.63 ns
+     - 1.07 ns
    * - ``clk``, release 1.4
      - 3.47 ns
      - 1.93 ns
@@ -311,25 +320,25 @@ The block's supplies are the pins ``VDD`` and ``VSS``, the met5 straps of its gr
 (27.2 um pitch), which the chip's grid must contact over the whole outline, at
 every strap. Inside the block met4 straps every 108.56 um join the met5
 straps to the rails. With every met5 pin held at the supply and 5 mW for each
-SRAM, the static drop inside the block is 0.09% at the worst point (whole
-sign-off run of release 1.4, run record ``release_14``). A parent
+SRAM, the static drop inside the block is 0.10% at the worst point (whole
+sign-off run of release 1.5, run record ``release_15``). A parent
 that feeds the straps only at their ends would see more. The chip's own drop
 adds to the block's, so the 3% limit is to be shared between the levels.
 
-.. list-table:: Power of the routed layout of release 1.4 (release 1.3 in parentheses)
+.. list-table:: Power of the routed layout of release 1.5 (release 1.3 in parentheses)
    :header-rows: 1
 
    * - figure
      - value
      - run
    * - whole block on the workload, tt, 5 mW for each SRAM
-     - 136.1 mW (128.4 mW)
-     - sign-off (``release_14``, ``eco_field_timer``)
+     - 135.0 mW (128.4 mW)
+     - sign-off (``release_15``, ``eco_field_timer``)
    * - standard cells, active part of the workload
-     - 67.5 mW, clock 29.4 mW (57.3 mW, clock 20.0 mW)
+     - 66.2 mW, clock 27.8 mW (57.3 mW, clock 20.0 mW)
      - ``make check_power``
    * - standard cells, idle window
-     - 3.5 mW, 5.2% of active (2.3 mW, 4.0%)
+     - 3.5 mW, 5.3% of active (2.3 mW, 4.0%)
      - ``make check_power``
 
 Clock gating and idle
@@ -338,8 +347,8 @@ Clock gating and idle
 Four root clock gates next to the ``clk`` entry (intake, front end, back end,
 output) and one for ``ctl_clk`` close when their group has no work. With
 the gates that synthesis adds on the register enables below them (411 in
-release 1.2, and 6 more for the field timer in release 1.3), 98.3% of the flops
-are behind a gate. Held first beats of the next field do not keep the gates
+release 1.2, and 6 more for the field timer in release 1.3), and 15 copies that
+the layout makes of far-spread gates, 98.3% of the flops are behind a gate. Held first beats of the next field do not keep the gates
 open, so the gates close through blanking whichever streams run ahead.
 A valid on any input or a pending coefficient access opens the gates, and a
 ready is low while its group is gated, so nothing needs to be done outside.
@@ -360,8 +369,8 @@ Scan uses mux-D flops in eight chains of the routed layout:
      - 158 (133 in release 1.2)
    * - 1 to 7
      - ``clk``
-     - 1,079 to 1,117 each, 7,632 in all (chains 4 and 6 take the field
-       timer's 73 flops; 1,079 to 1,080 and 7,559 in release 1.2)
+     - 1,090 to 1,091 each, 7,633 in all (1,079 to 1,080 and 7,559 in
+       release 1.2)
 
 In shift both clocks run at 40 ns, ``test_mode`` is high, every clock gate
 passes its clock and the reset synchronizers are bypassed. ``scan_en`` is high
@@ -382,9 +391,5 @@ All stand in the pending list with their figures.
 * A 1080i field overruns its slot when neighbouring block vectors differ
   across the whole field by more than the bound of Sources above (24 pixels
   without a vertical difference, 8 pixels with the whole clamp).
-* In scan shift at ss, two flops behind one far-spread clock gate
-  (``u_win_rd.p1_plan``) get the clock 1.285 ns after the mean, over the
-  sign-off bound of 1.2 ns. Setup and hold in shift mode are met at every
-  corner.
-* Full-load standard-cell power is 67.5 mW, 10 mW over release 1.3's, because
+* Full-load standard-cell power is 66.2 mW, 8.9 mW over release 1.3's, because
   the designed clock trees' buffers draw more.

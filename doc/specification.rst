@@ -2139,16 +2139,20 @@ tree stage on. The routed spread at the ``clk`` port registers is then 0.174
 ns.
 
 The held nets get no repair from the flow, so three rules keep them within the
-slew limit and the antenna rule once routed. A leaf driver whose way from its
-gate's buffer round the macros exceeds 1,200 um gets a ``clkbuf_16`` relay
-half way, because leaf drivers 1.6 mm from their gate, and one 1.1 mm away
-but reached by 2.1 mm of wire through the channels, saw 1.26 and 1.27 ns of
-slew at ss against 0.75 ns (26 relays at 33%). The hold on the tree nets is
-lifted for one antenna repair with diodes alone at global route, after
-detailed routing and in the ECO step, with the guides made again for the nets
-that the repair changes. A held net whose wire exceeds twice its pin box plus
-200 um is routed again, since the router once reached a diode outside the
-guides of a 0.2 mm leaf net over 2.4 mm.
+slew limit, the port registers' bounds and the antenna rule once routed. A
+spread gate whose leaf drivers lie more than 1,200 um away along the way round
+the macros gets a copy for them in each band where they lie: a gate with the
+original's enable and test inputs, among those registers, on that band's tree
+(15 copies at 33%). Its wire to a far leaf driver would otherwise break the
+slew limit, or, halved by a buffer, bring the clock there more than 1.2 ns
+after the mean in scan shift at ss (run record ``release_14``). A leaf driver
+still beyond the reach from its gate's new place gets a ``clkbuf_16`` relay
+half way (one at 33%). The hold on the tree nets is lifted for one antenna
+repair with diodes alone at global route, after detailed routing and in the
+ECO step, with the guides made again for the nets that the repair changes. A
+held net whose wire exceeds twice its pin box plus 200 um is routed again,
+since the router once reached a diode outside the guides of a 0.2 mm leaf net
+over 2.4 mm.
 
 The band trees reach the insertion with 0.09 ns to spare on global routes,
 and the routes add most where the trees cross the lower tiers (3.52 ns in the

@@ -566,13 +566,14 @@ and its fault target, which take about 8 s and 50 s.
 Results
 -------
 
-The rows are those of release 1.2, whose RTL is that of commit 394bb0e, on the
-routed hand-off layout of release 1.2 at 33% (clock gates on the register
-enables, run record ``power_gates_33``), taken with the variables of ``make
-signoff``, with release 1.0's figures where they differ. CI repeats the reset
-state, the scan shift, the stream comparison and the reset runs on the placed
-46% layout of every build. Times are wall-clock times. The figures of
-release 1.4, on its own RTL and layout, are in the README (Release 1.4).
+The rows are those of release 1.5, whose RTL is that of commit fc25c32, on
+its routed hand-off layout at 33% (commit 629981c, run record
+``release_15``), taken with the variables of ``make signoff``. The RTL rows
+ran in the same session. CI repeats the reset state, the scan shift, the
+stream comparison and the reset runs on the placed 46% layout of every build.
+Times are the simulation or analysis times that each check's log gives,
+taken with the sign-off command running beside the checks; a dash marks a
+check whose log gives none.
 
 .. list-table::
    :header-rows: 1
@@ -585,66 +586,86 @@ release 1.4, on its own RTL and layout, are in the README (Release 1.4).
      - time
    * - reset state
      - RTL
-     - every control output known at 201 ``clk`` and 99 ``ctl_clk`` edges
+     - every control output known at 224 ``clk`` and 111 ``ctl_clk`` edges,
+       3 register reads
      - passes
-     - 1 s
+     - 0.3 s
    * - stream comparison
      - routed netlist and IHP netlist, both with clock gates on the enables
-     - 35,299 beats identical
+     - 35,321 beats identical
      - passes
-     - 19 s
+     - 6.5 s a netlist
    * - reset runs
      - routed netlist
-     - ``core_reset`` 89,587 cycles, ``ctl_reset`` 64,277, ``table_reload``
-       29,347
+     - ``core_reset`` 89,661 cycles, ``ctl_reset`` 64,457, ``table_reload``
+       29,387
      - passes
-     - 23 s
+     - 13 s
    * - scan shift
      - routed netlist
-     - 8 chains, 7,692 flops (133, and 1,079 to 1,080 a chain), 2,224 cycles,
-       through the 411 gates that synthesis inserted
+     - 8 chains, 7,791 flops (158, and 1,090 to 1,091 a chain), 2,246 cycles,
+       through the clock gates that synthesis inserted and their copies
      - passes
-     - 3 s
+     - 1.2 s
    * - power
      - routed, tt parasitics
-     - active 56.85 mW of standard cells (clock 19.74), idle 2.30 mW (4.0%);
-       release 1.0 71.94 mW (clock 19.45), 4.33 mW (6.0%)
-     - passes
-     - 230 s
+     - active 66.165 mW of standard cells (clock 27.787), idle 3.475 mW
+       (5.3%); release 1.4's bar of 57.26 mW is missed
+     - fails, in ``signoff/pending``
+     - 130 s
    * - flops behind clock gates
      - routed netlist
-     - 98.3% (7,047 under root gates, 512 under inferred gates alone, 133
-       ungated of 7,692); release 1.0 92.5% (67 and 578)
+     - 98.3% (7,096 under root gates, 560 under inferred gates alone, 135
+       ungated of 7,791)
      - passes
      - with power
    * - port clocks
      - routed, ss parasitics
-     - ``clk`` 4.762 to 5.027 ns at 355 registers, skew 0.265 ns;
-       ``ctl_clk`` skew 0.035 ns; release 1.0 3.883 to 4.062 ns, 0.179 ns
+     - ``clk`` 3.386 to 3.680 ns at 355 registers, skew 0.294 ns;
+       ``ctl_clk`` skew 0.163 ns
      - passes
      - 2 s
    * - whole field, smooth
      - RTL
      - 1,036,800 beats checked, 1,048,409 cycles (1.011 a pixel)
      - passes
-     - 50 s
+     - 20 s
    * - whole field, stress
      - RTL
-     - ``alt_h8`` 1,048,088 cycles, ``alt_h12`` 1,208,457, ``alt_v6``
-       1,048,088, ``alt_h8_v6`` 1,091,013, every beat checked
+     - the thirteen corner fields of the throughput bound, every beat
+       checked, the slowest 1,244,323 cycles
      - passes
-     - 230 s
+     - 18 to 24 s a field
    * - three-tap build
      - RTL at ``TAPS_PER_FIELD = 3``
-     - 5 runs, 47,976 beats checked
+     - 5 runs (``clamps``, ``odd_width``, ``random_stalls``,
+       ``stripe_caches``, ``stripe_edges``), 47,976 beats checked
      - passes
-     - 5 s
+     - 3.2 s
    * - surviving mutants
      - RTL of commit fc25c32, bench of bf57ada
-     - 12 runs, 186 field ends, 827,998 queue reads, 827,922 cache fills and
-       152,037 cycles with a line start in P0 checked
+     - 12 runs, 152,037 cycles with a line start in P0, 5,864 cycles with a
+       non-marker beat held between fields, 9,743 line steps back to a
+       stripe's first column, every rule kept
      - passes
-     - 8 s
+     - 9 s
+   * - reset crossings
+     - synthesized netlist
+     - 456 sources of the core reset reach 2 ``ctl_clk`` registers
+     - passes
+     - -
+   * - idle gate
+     - RTL, bench run ``held_first_beats``
+     - the three readys low from the ninth quiet cycle on with every partial
+       mix of held first beats
+     - passes
+     - -
+   * - views
+     - hand-off views against the routed layout
+     - largest difference 46.3 ps at ss, 24.9 ps at tt, 16.3 ps at ff, within
+       10 ps or 1%
+     - passes
+     - -
 
 The earliest ``clk`` port registers are the sequencer's gate enables, which
 stand next to the root gates at the clock entry and so get the shortest

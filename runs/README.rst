@@ -327,6 +327,36 @@ the kit's calibre extraction after detailed routing. Setup is at
      -
      - 12 at the route's time limit, 0 after the ECO (router)
      -
+   * - gate copies on the far bands' trees (580fe4f, ``release_15``)
+     - views, sign-off's timing groups
+     - +0.446 ns (sign-off)
+     - +0.079 ns (sign-off)
+     -
+     - 0 (router)
+     -
+   * - the kit's via resistances, ECO slew target 0.62 ns (0ffb7c9,
+       ``release_15``)
+     - views, recorded sign-off
+     - +0.446 ns (sign-off)
+     - +0.079 ns (sign-off)
+     -
+     - 0 (router), 0 (KLayout)
+     - 528,470 um2 (sign-off)
+   * - leaves kept to one region (aa8e849, ``release_15``)
+     - views, sign-off's timing groups
+     - +0.415 ns (sign-off)
+     - +0.097 ns (sign-off)
+     -
+     - 0 (router)
+     -
+   * - release 1.5, pins over OpenROAD's antenna check buffered (629981c,
+       ``release_15``)
+     - views, recorded sign-off
+     - +0.415 ns (sign-off)
+     - +0.097 ns (sign-off)
+     -
+     - 0 (router), 0 (KLayout)
+     - 532,045 um2 (sign-off)
 
 The figures behind each row, the causes found and the fixes taken are in the
 run records: Placed trial, Placed at ss after the path fixes, Clock trees and
@@ -342,11 +372,11 @@ layout (``route_33``), and the attempts of the area recovery at 46%
 release 1.3 (``eco_field_timer``), and the work toward release 1.4 on the
 folded RTL (``fold_baseline``, ``route_33_channel2``, ``trees_33``,
 ``resets_33``, ``ports_33`` and ``layout_33_bands``, whose picture is
-``layout_33_bands.png``), and release 1.4 (``release_14``, with the throughput
-bound in ``throughput_bound``). The overflow of the earlier attempts is that of
+``layout_33_bands.png``), release 1.4 (``release_14``, with the throughput
+bound in ``throughput_bound``) and release 1.5 (``release_15``). The overflow of the earlier attempts is that of
 the first route, of the later ones that at the end of global routing. The 46%
 outline does not route, and the hand-off layout is the variant at 33%, that of
-release 1.4 shown below (met4, met5 and the cells, drawn by
+release 1.5 shown below (met4, met5 and the cells, drawn by
 ``flow/picture.tcl`` at 2.4 um a pixel from the final DEF).
 
 .. image:: frc_routed.png
@@ -356,10 +386,11 @@ The whole recorded sign-offs of the 33% layouts (SIGNOFF OPEN, every check
 passed but the goal for the die area) are summarized in the records
 ``signoff_routed_33`` (release 1.0) and ``signoff_routed_33_gates`` (release
 1.2), and the release runs in ``signoff_release`` and ``signoff_release_12``.
-The whole recorded sign-off of release 1.3 is in ``eco_field_timer``, and that
-of release 1.4 in ``release_14``. ``signoff.csv`` holds the main figures of the
-last recorded sign-off of ``signoff/frc.toml`` (rows ``frc``), which later runs
-are held to: release 1.4's layout of commit 76faed6.
+The whole recorded sign-off of release 1.3 is in ``eco_field_timer``, that
+of release 1.4 in ``release_14`` and that of release 1.5 in ``release_15``.
+``signoff.csv`` holds the main figures of the last recorded sign-off of
+``signoff/frc.toml`` (rows ``frc``), which later runs are held to: release
+1.5's layout of commit 629981c.
 Release 1.3's rows left with its configuration. The sign-offs of the 22% layout and, before the RTL changes
 of the second plan reading, of the 30% layout are kept in
 ``signoff_routed_22`` and ``signoff_routed_30``.
