@@ -134,5 +134,12 @@ control registers, and the idle-gate run passing. The clock census gives a
 mean insertion of 3.480, 1.934 and 1.289 ns for ``clk`` and 3.007, 1.628 and
 1.074 ns for ``ctl_clk`` at ss, tt and ff.
 
+``make signoff`` in a clean checkout of the release commit f7b6f91, with a
+build folder of its own, rebuilt synthesis and the layout in 52 minutes to a
+final DEF equal byte for byte to that of the recorded run. Its sign-off ended
+SIGNOFF OPEN on the die area alone, with the record check passing against
+``signoff.csv`` (21 of 21 items), and its own checks failed only on power and
+hold cells, with the same figures.
+
 Not run: a release run of the sign-off (``--release``), which fails on any
-open item, and ``make signoff`` in a clean checkout of the release commit.
+open item.
