@@ -38,9 +38,8 @@ proc open_antenna_violations {stem} {
 # A buffer beside each pin that the open check finds over the rule. The pin's net then runs from the buffer
 # alone, over a few microns, and the buffer's output diffusion reaches the pin's island through the layers below
 # it. At 33% one net into an SRAM data pin, 230 um from its driver, reached the driver only through another met4
-# island and broke the met4 side-area rule (511 against 400); a diode beside the pin, routed to the pin's via,
-# left the same ratio by this check. Only the new buffers move in legalization, and the step stops if the check
-# still finds a net over the rule.
+# island and broke the met4 side-area rule (511 against 400). Only the new buffers move in legalization, and the
+# step stops if the check still finds a net over the rule.
 proc repair_open_antennas {stem drc_report seconds} {
     set violations [open_antenna_violations ${stem}_before]
     puts "open antenna check: [llength $violations] pins over the rule"
